@@ -1,0 +1,156 @@
+..
+   ===========================================================================
+   design_review.rst : faults found in the plan and their cover
+   ===========================================================================
+
+================================
+Fuzhou-MMSE design review record
+================================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by readers who had no part
+in it. They worked concrete cases through it by hand and reported only faults
+that they could show with a failing case. A second reading of the plan added
+three cases on sequencing and resets. Every finding is kept here with its
+fix and the test or run that covers it.
+
+The following budgets were recomputed and found to close: 136 complex
+multiply-accumulates and 8 reciprocals per filter (68 lane cycles with two
+lanes), 1092 of 1280 words in each buffer, a highest G address of 219, the
+packing of the H, G and output words, the pins per edge (237 west, 162 east,
+about 118 north), every port budget with at least 430 ps of slack, the SRAM
+port occupancy (an apply vector uses 4 of every 8 cycles of one SRAM), and a
+row of ten SRAMs with 8 to 12 um channels (207 to 227 um).
+
+2. Findings
+===========
+
+The table lists each finding, its severity, the fix that the plan and the
+specification now carry, and the bench run or flow run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A vector bound at admission behind a skid buffer, up to three vectors
+       after acceptance, is equalized with the next estimate when that
+       estimate's first column arrives in between.
+     - serious
+     - A vector is bound at the rx handshake, ``rx_ready`` is 1 only when the
+       apply unit takes the vector at once, and the engine holds row writes
+       of a block while a vector bound to its older filter reads.
+     - bench ``adjacent``: last vector of the old estimate and first column
+       of the new one in adjacent cycles and in the same cycle, bit-exact
+   * - R2
+     - A vector of slot n+1 offered before its block's new estimate silently
+       uses the filter of slot n.
+     - serious
+     - Ordering contract in both directions, in the interface specification
+       (section 4.3) and the integration notes.
+     - every bench run: sources obey the contract and the scoreboard binds
+       each vector to the estimate that it needs
+   * - R3
+     - A core reset alone clears the valid bits while vectors of the slot
+       still arrive, and both links stall for good.
+     - serious
+     - A vector whose block has no valid filter and no pending estimate, or
+       an index of 273 or more, leaves at once with an all-zero output and is
+       counted.
+     - bench ``core_reset``: ``rst_n`` alone in mid-slot, then a full slot
+       bit-exact with the counters checked
+   * - R4
+     - Two estimates of one block in the FIFO: the first validates the filter
+       while the second is pending, and a vector reads rows of both.
+     - serious
+     - Two-bit pending count per block, valid only when written with none
+       pending, third pending estimate dropped as an error.
+     - bench ``two_estimates``
+   * - R5
+     - A modulation written over APB reaches the core at no fixed point, so
+       vectors near a slot boundary are sliced with the wrong constellation.
+     - serious
+     - Mode and modulation are captured with each estimate's first column,
+       carried in the H word's spare bits, and stored with the filter at its
+       last row.
+     - bench ``modulation``
+   * - R6
+     - Collinear columns with zero noise give a divisor of zero or less after
+       rounding, and padded layers would flood an error counter with zero
+       gains.
+     - serious
+     - Every divisor of zero or less gives the saturated reciprocal in the
+       model and the RTL, and only non-zero rows are counted.
+     - bench ``collinear`` and ``padded``; model self-test
+   * - R7
+     - Behind a skid buffer, back-to-back vectors see latencies L, L+8, L+15,
+       which pass 24 and differ from the status register.
+     - serious
+     - As R1, ``rx_ready`` follows the apply unit's 8-cycle slot, so the
+       latency from acceptance is one constant.
+     - bench ``latency``: every vector of a sustained stream against
+       APPLY_LATENCY
+   * - R8
+     - A multiplier stage has about 150 ps of slack and an SRAM read into a
+       bare register about 690 ps, a spread of 540 ps against 250.
+     - serious
+     - SRAM capture stages do part of the consumer's work, the die-crossing
+       stage of the vector does the block lookup and G address, skid storage
+       is folded into work stages, and each stage has a window in the stage
+       table (block specification, section 11).
+     - stage-window check on the synthesized and placed design
+   * - R9
+     - An outline sized from synthesis area reads 56.1% and then grows to 59
+       to 62% with scan, taps, tree, repair and hold buffers.
+     - serious
+     - The outline is sized from the first synthesis with 5% for scan and 15%
+       for tree, repair and hold buffers, plus taps, and utilization is
+       measured on the routed design.
+     - floorplan check in CI; routed utilization in the runs table
+   * - R10
+     - The size limit of 100,000 cells lets a netlist 2.4 times the plan
+       pass the size check.
+     - minor
+     - None. The limit is twice the estimate on purpose, since synthesis
+       settings alone move the count by half. The planned size is held by the
+       placed-cell count against 50,000 and the choice of LANES.
+     - placed-cell count in the runs table
+   * - S1
+     - Block 7 was filtered in slot n. In slot n+1 its estimate is dropped,
+       pending returns to 0 with written still 1, and every vector of block 7
+       in slot n+1 is equalized with the filter of slot n.
+     - serious
+     - A dropped estimate clears written, so its block has no filter until a
+       later estimate is written. Vectors accepted before the dropped
+       estimate's first column keep their binding.
+     - bench ``errors``: drop an estimate of a block written earlier, then
+       vectors of that block give all-zero outputs
+   * - S2
+     - A vector waits for estimate E1 of block 5. E2 of block 5 arrives,
+       pending reaches 2, E1 is written and pending falls to 1, so the vector
+       waits on and is equalized with E2.
+     - serious
+     - A waiting vector keeps the pending count seen at its handshake and
+       counts its block's written and dropped events down. It reads when its
+       own estimate is written, and later writes of that block are held until
+       its reads are issued.
+     - bench ``two_estimates``
+   * - S3
+     - With a toggle handshake, a core reset alone restores the modulation or
+       loses it depending on the number of earlier writes, and an APB reset
+       alone can look like a new request.
+     - serious
+     - Both crossings are four-phase handshakes with levels. The APB side
+       resends its configuration after either reset (it sees the core's
+       configuration flag through a synchronizer), and the links stay closed
+       until the core holds a configuration.
+     - bench ``core_reset`` (two MODULATION writes before the reset) and
+       ``apb_reset``

@@ -1,0 +1,261 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers and port behaviour of fuzhou_mmse
+   ===========================================================================
+
+====================================
+Fuzhou-MMSE interface specification
+====================================
+
+1. Overview
+===========
+
+``fuzhou_mmse`` has three valid/ready links in the core clock domain (H
+columns in, received vectors in, equalized symbols out), an APB3 slave in the
+APB clock domain, and scan ports. Every output comes from a flip-flop. This
+specification gives what is seen at the ports and registers, fully enough to
+verify the block from it. The arithmetic and the word formats are those of
+the block specification (sections 2 to 7).
+
+2. Ports
+========
+
+The ports are listed below. Every input is sampled and every output changes
+at the rising edge of its clock.
+
+=============  ====  =====  =====  ==============================================
+Port           Dir   Width  Clock  Function
+=============  ====  =====  =====  ==============================================
+clk            in    1             core clock, 1.0 GHz
+rst_n          in    1      clk    core reset, synchronous, active low
+h_valid        in    1      clk    H column offered
+h_ready        out   1      clk    H column accepted when h_valid is 1
+h_data         in    128    clk    H column word
+rx_valid       in    1      clk    received vector offered
+rx_ready       out   1      clk    vector accepted when rx_valid is 1
+rx_data        in    96     clk    received vector, four antennas
+rx_block       in    9      clk    block index of the vector
+eq_valid       out   1      clk    equalized output offered
+eq_ready       in    1      clk    output taken when eq_valid is 1
+eq_data        out   160    clk    four symbols with hard decisions
+pclk           in    1             APB clock, 200 MHz, asynchronous to clk
+presetn        in    1      pclk   APB reset, synchronous, active low
+psel           in    1      pclk   APB select
+penable        in    1      pclk   APB enable
+pwrite         in    1      pclk   APB write
+paddr          in    12     pclk   APB byte address
+pwdata         in    32     pclk   APB write data
+prdata         out   32     pclk   APB read data
+pready         out   1      pclk   APB ready
+pslverr        out   1      pclk   APB error
+scan_en        in    1             scan shift enable, 0 in the functional mode
+scan_in        in    16            scan chain inputs
+scan_out       out   16            scan chain outputs
+=============  ====  =====  =====  ==============================================
+
+A transfer on a link takes place at a rising edge of ``clk`` at which both
+valid and ready are 1. A source may offer a word at any time and must hold
+it until it is taken. ``eq_data`` holds its value while ``eq_valid`` is 0,
+and while ``eq_valid`` is 1 and ``eq_ready`` is 0.
+
+3. Links
+========
+
+3.1 H columns
+-------------
+
+An estimate is four consecutive H columns with the same block index, taken
+as columns 0 to 3 (layers 0 to 3) in order of acceptance. ``h_ready`` is 0
+while the core is in reset, before the core has received its configuration
+after a reset, while ``enable`` is 0, and while the H buffer cannot take a
+word. The modulation and the unbias bit in force in the core when an
+estimate's first column is accepted are those of that estimate.
+
+3.2 Received vectors
+--------------------
+
+``rx_ready`` is 1 only in a cycle in which the apply unit can take a vector
+at once. It is 0 while the core is in reset, before the configuration has
+been received, while ``enable`` is 0, while a vector waits for its estimate,
+and while the output side could not take the result at the fixed latency.
+Without contention a vector is accepted every 8 cycles, and its output is
+offered exactly APPLY_LATENCY cycles after the edge at which it was accepted.
+Outputs leave in the order in which vectors were accepted.
+
+3.3 Equalized output
+--------------------
+
+For each accepted vector one output word is offered. Layer k holds x_k and
+its hard-decision bits, computed with the filter and modulation to which the
+vector is bound (section 4). A vector that has no filter gives an all-zero
+word.
+
+4. Per-block state and binding
+==============================
+
+4.1 State
+---------
+
+The core keeps three fields for each block b from 0 to 272:
+
+=========  =====  ==========================================================
+Field      Bits   Meaning
+=========  =====  ==========================================================
+written    1      the G buffer holds a complete filter of b
+pending    2      estimates of b accepted and neither written nor dropped
+mod        2      modulation of the filter in the G buffer
+=========  =====  ==========================================================
+
+The filter of b is valid when written is 1 and pending is 0. A core reset
+clears written and pending of every block.
+
+The state changes on these events:
+
+- First column of an estimate of b accepted: if pending is 2, the estimate
+  is a third pending estimate and is dropped (section 5); otherwise pending
+  is raised by 1.
+- Last row of an estimate of b written: pending is lowered by 1, written is
+  set, and mod takes the estimate's modulation.
+- Estimate of b dropped after its first column raised pending (disagreeing
+  columns, section 5): pending is lowered by 1 and written is cleared, so that
+  no later vector uses an older filter of b. It stays clear until a later
+  estimate of b has been written.
+
+4.2 Binding
+-----------
+
+A vector is bound to its block's state at the edge at which it is accepted.
+A vector and a first column of the same block accepted at one edge are taken
+in that order: the vector sees the state before the column.
+
+========================================  ====================================
+State of block b at acceptance            Outcome
+========================================  ====================================
+b of 273 or more                          all-zero output, counted
+pending 0, written 1                      uses the current filter and mod
+pending 0, written 0                      all-zero output, counted
+pending p of 1 or 2                       waits for the p-th pending estimate
+========================================  ====================================
+
+A waiting vector is released when the estimate that it waits for is written
+(it then uses that estimate's filter and modulation) or dropped (it then
+gives an all-zero output, counted). An estimate accepted after the vector
+never changes its result: rows that the engine writes for b are held back
+while a vector bound to the older filter of b still reads. While a vector
+waits, ``rx_ready`` is 0.
+
+4.3 Ordering contract
+---------------------
+
+The source must keep two rules, which the block relies on and does not check:
+
+- a vector that needs an estimate is offered only after that estimate's first
+  column has been accepted;
+- a block's next estimate is offered only after the last vector that needs
+  the old one has been accepted.
+
+A vector offered earlier than the first rule allows is equalized with the
+filter that is valid at its acceptance, or gives an all-zero output.
+
+5. Error cases
+==============
+
+Every error case has a defined outcome, and none stalls a link. The table
+gives each case, its outcome and the sticky bit and counter that record it.
+
+=====================================  ======================================  ==============  ==========
+Case                                   Outcome                                 ERRORS bit      Counter
+=====================================  ======================================  ==============  ==========
+H column with block 273 or more        column discarded; a partial estimate   h_index         DROPPED
+                                       in progress is dropped                  (and disagree)  (for it)
+column of another block before the     partial estimate dropped; the column    disagree        DROPPED
+fourth column of an estimate           starts a new estimate
+first column while pending is 2        all four columns discarded              third_pending   DROPPED
+H buffer full                          ``h_ready`` 0 until a word is free      none            none
+vector with block 273 or more          all-zero output                         rx_index        ZERO
+vector with no filter and no pending   all-zero output                         no_filter       ZERO
+estimate, or whose estimate dropped
+divisor or gain of zero or less in a   saturated reciprocal, section 5 of the  recip_sat       RECIP_SAT
+non-zero row                           block specification
+=====================================  ======================================  ==============  ==========
+
+Columns being discarded after a third pending estimate are the three words
+that follow its first column, as long as they carry its block index; a word
+with another index ends the discard and is taken as a first column.
+
+6. Resets
+=========
+
+Each reset acts on its own domain only.
+
+6.1 Core reset
+--------------
+
+``rst_n`` is registered at the pin and acts on the core from the second edge
+at which it is sampled low. While the core is in reset, ``h_ready``,
+``rx_ready`` and ``eq_valid`` are 0. A core reset empties the H buffer,
+the engine, the apply unit and the output buffer (work in flight is lost
+without an output), clears the per-block state, the sticky errors and the
+counters, and clears the core's copy of the configuration. After ``rst_n``
+rises, the APB side sends the configuration again. ``h_ready`` and
+``rx_ready`` can rise only after it has arrived, within 64 core cycles of
+the first edge at which ``rst_n`` is sampled high. A word offered in the
+first cycle after the reset is held by the source and accepted then.
+
+The APB side is unaffected by a core reset. Its registers keep their values,
+APB accesses complete as usual, STATUS.core_ready reads 0 until the
+configuration has arrived, and the counters read their last values until the
+core sends new ones.
+
+6.2 APB reset
+-------------
+
+While ``presetn`` is 0, ``pready`` is 0 and no access completes. The APB
+reset sets CONTROL, MODULATION and the APB side's copy of the core's status
+to their reset values. After ``presetn`` rises, the APB side sends its
+configuration to the core, so that the core then runs with ``enable`` 0:
+both links stop accepting at the next transfer boundary, and estimates and
+vectors already accepted complete. The core's per-block state, counters and
+errors are not changed by the APB reset. An access may start in the first
+cycle after ``presetn`` rises.
+
+7. APB registers
+================
+
+The slave is APB3 with no wait states. ``pready`` is 1 in the access phase
+(``psel`` and ``penable`` both 1) and 0 otherwise. ``prdata`` and
+``pslverr`` are set at the end of the setup phase and hold until the next
+one. ``pslverr`` is 1 for an address that is not mapped and for a write to a
+read-only register, and the access then has no effect. ``paddr[1:0]`` is
+ignored. The register map is given below.
+
+=======  ==================  ====  ===========  ===============================================
+Offset   Name                Type  Reset        Fields
+=======  ==================  ====  ===========  ===============================================
+0x000    ID                  RO    0x464D0001   identifier
+0x004    CONTROL             RW    0x00000002   [0] enable, [1] unbias
+0x008    MODULATION          RW    0x00000000   [1:0] code: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+0x00C    STATUS              RO    0x00000000   [0] core_ready, [1] busy
+0x010    ERRORS              RO    0x00000000   [0] h_index, [1] disagree, [2] third_pending,
+                                                [3] rx_index, [4] no_filter, [5] recip_sat
+0x014    CLEAR               WO                 [0] 1 clears ERRORS and the counters
+0x018    COUNT_FILTERS       RO    0            [15:0] estimates written
+0x01C    COUNT_VECTORS       RO    0            [15:0] output words given
+0x020    COUNT_ZERO          RO    0            [15:0] all-zero outputs of section 5
+0x024    COUNT_DROPPED       RO    0            [15:0] estimates dropped
+0x028    COUNT_RECIP_SAT     RO    0            [15:0] saturated reciprocals of non-zero rows
+0x030    FILTER_LATENCY      RO    constant     [15:0] cycles, first H read to last row written
+0x034    APPLY_LATENCY       RO    constant     [15:0] cycles, vector accepted to output offered
+0x038    ENGINE_INTERVAL     RO    constant     [15:0] cycles between filter starts
+0x03C    LANES               RO    constant     [3:0] complex lanes of the filter engine
+=======  ==================  ====  ===========  ===============================================
+
+Bits not listed read 0 and are ignored on writes. Writes to ID, STATUS,
+ERRORS, the counters and the constants give ``pslverr``; a read of CLEAR
+reads 0. The counters saturate at 0xFFFF.
+
+CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
+of the access. STATUS, ERRORS and the counters are a snapshot of the core that
+is at most 12 ``pclk`` cycles old. core_ready is 1 when the core holds a
+configuration. busy is 1 when the H buffer, the engine, the apply unit or the
+output buffer holds work.
