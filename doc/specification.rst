@@ -25,7 +25,8 @@ counters are reached over APB.
 
 Fewer than four layers are handled by the source, which pads the missing
 layers with zero columns and a unit noise term (``0x1000``). The padded rows
-of the filter are then exactly zero, and so are the padded symbols.
+of the filter are then exactly zero, and so are the I and Q parts of the
+padded symbols. Their hard-decision bits are those of a zero symbol.
 
 The block holds about 50,000 placed standard cells and ten ``fakeram_256x128``
 SRAMs: five for the H buffer and five for the G buffer. Ports and registers
@@ -56,6 +57,13 @@ x, equalized symbol    16      13       [-4, 4)    output word
 
 The noise-to-signal term d is unsigned. The reciprocal mantissa r reaches
 ``2^15`` exactly, so it is kept as a 16-bit unsigned value.
+
+The channel estimator scales each block so that the elements of H have an rms
+value of about 0.25, which leaves 12 dB of headroom for fading peaks. The
+received vectors use the same scale, so that a unit-power layer arrives with
+the power of its column, and d is the noise variance per antenna in the units
+of the squared channel elements (a term of 10 is 20 dB at that scale). The
+accuracy figures of section 15 are taken at this scale.
 
 3. Arithmetic
 =============
@@ -159,8 +167,10 @@ L = the number of thresholds T_j with |x| > T_j (|x| of -32768 is 32768),
 and the amplitude bits follow from L as in the second table. I parts give
 the even bits and Q parts the odd bits. Bits above the modulation order are 0.
 
-The thresholds are T_j = floor(2j * 8192 / sqrt(N) + 1/2), for j = 1 to
-sqrt(N)/2 - 1, with N the constellation size. The table lists them.
+The thresholds are T_j = floor(2j * 8192 / sqrt(2(N - 1)/3) + 1/2), for
+j = 1 to sqrt(N)/2 - 1, with N the constellation size, so that they lie
+halfway between the levels of a unit-power constellation. The table lists
+them.
 
 ======  =========  ==========  ===========================================
 Code    Scheme     Bits        Thresholds T_j

@@ -1,0 +1,224 @@
+// ============================================================================
+// fzm_case_generator.sv : writes the channel set of the accuracy bench
+// ============================================================================
+
+module fzm_case_generator;
+
+  import fzm_model_pkg::*;
+  import fzm_reference_pkg::*;
+
+  // Case classes
+  localparam int CLASS_RANDOM    = 0;
+  localparam int CLASS_PADDED    = 1;
+  localparam int CLASS_WEAK      = 2;
+  localparam int CLASS_COLLINEAR = 3;
+  localparam int CLASS_NEAR      = 4;
+
+  localparam int  VECTORS       = 16;
+  localparam real CHANNEL_RMS   = 0.25;
+  localparam real SIGNAL_POWER  = 4.0 * CHANNEL_RMS * CHANNEL_RMS;
+
+  random_source source;
+  int channel_file;
+  int vector_file;
+  int symbol_file;
+  int case_count = 0;
+  int clipped = 0;
+  int parts = 0;
+
+  // ==========================================================================
+  // Case output
+  // ==========================================================================
+
+  // Draws a 256-QAM vector for every case, so that padded layers carry symbols too.
+  task automatic write_case(input int case_class, input real h_re[4][4], input real h_im[4][4], input logic [3:0] live,
+                            input int snr_db, input int weak_layer, input int weak_db, input bit noiseless);
+    int hq_re[4][4];
+    int hq_im[4][4];
+    int d[4];
+    int y_re[4];
+    int y_im[4];
+    real sigma;
+    int index_re;
+    int index_im;
+    real s_re[4];
+    real s_im[4];
+    logic [31:0] symbols;
+    real n_re;
+    real n_im;
+    real r_re;
+    real r_im;
+    logic [127:0] descriptor;
+
+    // Quantized channel and noise term
+    sigma = noiseless ? 0.0 : $sqrt(SIGNAL_POWER / (10.0 ** (real'(snr_db) / 10.0)));
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 0; m < 4; m++) begin
+        hq_re[k][m] = live[k] ? quantize(h_re[k][m], 11, 12) : 0;
+        hq_im[k][m] = live[k] ? quantize(h_im[k][m], 11, 12) : 0;
+      end
+      d[k] = live[k] ? quantize(sigma * sigma, 12, 17) : 4096;
+    end
+
+    descriptor = '0;
+    descriptor[127:112] = 16'hCA5E;
+    descriptor[7:0] = 8'(case_class);
+    descriptor[11:8] = live;
+    descriptor[19:12] = 8'(snr_db);
+    descriptor[27:20] = 8'(weak_db);
+    descriptor[31:28] = 4'(weak_layer);
+    descriptor[47:32] = 16'(VECTORS);
+    $fdisplay(channel_file, "%h", descriptor);
+    for (int k = 0; k < 4; k++)
+      $fdisplay(channel_file, "%h", pack_column(hq_re[k], hq_im[k], d[k], case_count % 273));
+
+    // Received vectors
+    for (int n = 0; n < VECTORS; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        index_re = source.uniform_int(16);
+        index_im = source.uniform_int(16);
+        s_re[k] = real'(2 * index_re - 15) / $sqrt(170.0);
+        s_im[k] = real'(2 * index_im - 15) / $sqrt(170.0);
+        symbols[8 * k +: 8] = bits_of_levels(index_re < 8, index_im < 8, (index_re < 8) ? 7 - index_re : index_re - 8,
+                                             (index_im < 8) ? 7 - index_im : index_im - 8, 2'd3);
+      end
+      for (int m = 0; m < 4; m++) begin
+        source.gaussian(n_re, n_im);
+        r_re = sigma * n_re;
+        r_im = sigma * n_im;
+        for (int k = 0; k < 4; k++) begin
+          r_re += real'(hq_re[k][m]) / 2048.0 * s_re[k] - real'(hq_im[k][m]) / 2048.0 * s_im[k];
+          r_im += real'(hq_re[k][m]) / 2048.0 * s_im[k] + real'(hq_im[k][m]) / 2048.0 * s_re[k];
+        end
+        y_re[m] = quantize(r_re, 11, 12);
+        y_im[m] = quantize(r_im, 11, 12);
+        parts += 2;
+        if (y_re[m] == 2047 || y_re[m] == -2048)
+          clipped++;
+        if (y_im[m] == 2047 || y_im[m] == -2048)
+          clipped++;
+      end
+      $fdisplay(vector_file, "%h", pack_vector(y_re, y_im));
+      $fdisplay(symbol_file, "%h", symbols);
+    end
+    case_count++;
+  endtask
+
+  task automatic rayleigh(output real h_re[4][4], output real h_im[4][4]);
+    real re;
+    real im;
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 4; m++) begin
+        source.gaussian(re, im);
+        h_re[k][m] = CHANNEL_RMS * re;
+        h_im[k][m] = CHANNEL_RMS * im;
+      end
+  endtask
+
+  // ==========================================================================
+  // Channel set
+  // ==========================================================================
+
+  initial begin
+    real h_re[4][4];
+    real h_im[4][4];
+    real scale;
+    logic [3:0] live;
+    int snr_db;
+    int weak_layer;
+    int weak_db;
+    int turn;
+    string header;
+
+    source = new(64'h4D4D_5345_0000_0001);
+    channel_file = $fopen("tests/cases/accuracy_channels.hex", "w");
+    vector_file = $fopen("tests/cases/accuracy_vectors.hex", "w");
+    symbol_file = $fopen("tests/cases/accuracy_symbols.hex", "w");
+    if (channel_file == 0 || vector_file == 0 || symbol_file == 0)
+      $fatal(1, "cannot open tests/cases for writing");
+    header = "// Generated by tests/accuracy/fzm_case_generator.sv (tests/accuracy/run.sh cases). Do not edit.";
+    $fdisplay(channel_file, "%s", header);
+    $fdisplay(channel_file, "// Each case is a descriptor word and four H column words in the link format.");
+    $fdisplay(channel_file, "// Descriptor: [127:112] CA5E, [47:32] vectors, [31:28] weak layer, [27:20] weak dB,");
+    $fdisplay(channel_file, "// [19:12] SNR dB, [11:8] live layers, [7:0] class (0 random, 1 padded, 2 weak,");
+    $fdisplay(channel_file, "// 3 collinear without noise, 4 collinear with noise).");
+    $fdisplay(vector_file, "%s", header);
+    $fdisplay(vector_file, "// Received vectors of the cases of accuracy_channels.hex in order, 256-QAM symbols.");
+    $fdisplay(symbol_file, "%s", header);
+    $fdisplay(symbol_file, "// Sent 256-QAM bits b7..b0 of layer k in [8k+7:8k], one word for each vector.");
+
+    // Rayleigh channels at 10, 20 and 30 dB
+    for (int n = 0; n < 500; n++) begin
+      snr_db = (n < 100) ? 10 : (n < 200) ? 20 : 30;
+      rayleigh(h_re, h_im);
+      write_case(CLASS_RANDOM, h_re, h_im, 4'b1111, snr_db, 0, 0, 1'b0);
+    end
+
+    // Padded rank 1, 2 and 3 blocks, the last layers and other positions
+    for (int n = 0; n < 120; n++) begin
+      turn = n % 3;
+      live = (turn == 0) ? 4'b0001 : (turn == 1) ? 4'b0011 : 4'b0111;
+      if (n >= 60)
+        live = 4'(source.uniform_int(14) + 1);
+      if (n >= 60 && live == 4'b1111)
+        live = 4'b1011;
+      rayleigh(h_re, h_im);
+      write_case(CLASS_PADDED, h_re, h_im, live, (n % 2 == 0) ? 20 : 30, 0, 0, 1'b0);
+    end
+
+    // One layer 20 to 30 dB weaker
+    for (int n = 0; n < 100; n++) begin
+      rayleigh(h_re, h_im);
+      weak_layer = source.uniform_int(4);
+      weak_db = 20 + source.uniform_int(11);
+      scale = 10.0 ** (-real'(weak_db) / 20.0);
+      for (int m = 0; m < 4; m++) begin
+        h_re[weak_layer][m] *= scale;
+        h_im[weak_layer][m] *= scale;
+      end
+      write_case(CLASS_WEAK, h_re, h_im, 4'b1111, 30, weak_layer, weak_db, 1'b0);
+    end
+
+    // Collinear columns, without and with noise
+    for (int n = 0; n < 60; n++) begin
+      rayleigh(h_re, h_im);
+      if (n % 20 == 0) begin
+        for (int m = 0; m < 4; m++) begin
+          h_re[1][m] = (m == 0) ? 1045.0 / 2048.0 : 0.0;
+          h_im[1][m] = 0.0;
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        case (n % 4)
+          0: begin
+            h_re[2][m] = h_re[1][m];
+            h_im[2][m] = h_im[1][m];
+          end
+          1: begin
+            h_re[2][m] = -h_re[1][m];
+            h_im[2][m] = -h_im[1][m];
+          end
+          2: begin
+            h_re[2][m] = -h_im[1][m];
+            h_im[2][m] = h_re[1][m];
+          end
+          default: begin
+            h_re[3][m] = h_re[0][m];
+            h_im[3][m] = h_im[0][m];
+          end
+        endcase
+      end
+      if (n < 30)
+        write_case(CLASS_COLLINEAR, h_re, h_im, 4'b1111, 0, 0, 0, 1'b1);
+      else
+        write_case(CLASS_NEAR, h_re, h_im, 4'b1111, 30, 0, 0, 1'b0);
+    end
+
+    $fclose(channel_file);
+    $fclose(vector_file);
+    $fclose(symbol_file);
+    $display("wrote %0d cases, %0d of %0d received parts clipped", case_count, clipped, parts);
+    $finish;
+  end
+
+endmodule
