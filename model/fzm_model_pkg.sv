@@ -4,11 +4,15 @@
 
 package fzm_model_pkg;
 
+  // Every function carries a no_inline_task comment: benches call them from
+  // many places, and inlined copies made the simulator's build take minutes.
+
   // ==========================================================================
   // Rounding and saturation
   // ==========================================================================
 
   function automatic longint rnd(input longint x, input int s);
+    /* verilator no_inline_task */
     longint half;
     if (s < 0)
       return x <<< -s;
@@ -21,6 +25,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic longint sat(input longint x, input int n);
+    /* verilator no_inline_task */
     longint high;
     longint low;
     high = (longint'(1) <<< (n - 1)) - 1;
@@ -33,6 +38,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic int store(input longint x, input int s, input int n);
+    /* verilator no_inline_task */
     return int'(sat(rnd(x, s), n));
   endfunction
 
@@ -41,6 +47,7 @@ package fzm_model_pkg;
   // ==========================================================================
 
   function automatic int seed(input int index);
+    /* verilator no_inline_task */
     int divisor;
     divisor = 257 + 2 * index;
     return ((1 << 21) + divisor) / (2 * divisor);
@@ -49,6 +56,7 @@ package fzm_model_pkg;
   // The flag shares its name with the sat function, which recip does not call.
   /* verilator lint_off VARHIDDEN */
   function automatic void recip(input longint a, output int r, output int e, output bit sat);
+    /* verilator no_inline_task */
   /* verilator lint_on VARHIDDEN */
     longint divisor;
     longint mantissa;
@@ -91,6 +99,7 @@ package fzm_model_pkg;
 
   function automatic void filter(input int h_re[4][4], input int h_im[4][4], input int d[4], input bit unbias,
                                  output int f_re[4][4], output int f_im[4][4], output int sat_count);
+    /* verilator no_inline_task */
     int g_re[4][4];
     int g_im[4][4];
     int c_re[4];
@@ -206,6 +215,7 @@ package fzm_model_pkg;
   // ==========================================================================
 
   function automatic int threshold_count(input logic [1:0] modulation);
+    /* verilator no_inline_task */
     case (modulation)
       2'd0:    return 0;
       2'd1:    return 1;
@@ -215,6 +225,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic int threshold(input logic [1:0] modulation, input int j);
+    /* verilator no_inline_task */
     int table_16[1] = '{5181};
     int table_64[3] = '{2528, 5056, 7584};
     int table_256[7] = '{1257, 2513, 3770, 5026, 6283, 7540, 8796};
@@ -226,6 +237,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic int level(input int part, input logic [1:0] modulation);
+    /* verilator no_inline_task */
     int magnitude;
     int count;
     magnitude = (part < 0) ? -part : part;
@@ -238,6 +250,7 @@ package fzm_model_pkg;
 
   // Amplitude bits of one part, b2 in bit 0, b4 in bit 1, b6 in bit 2
   function automatic logic [2:0] amplitude_bits(input int level_index, input logic [1:0] modulation);
+    /* verilator no_inline_task */
     logic [2:0] gray_64[4] = '{3'b010, 3'b000, 3'b001, 3'b011};
     logic [2:0] gray_256[8] = '{3'b110, 3'b010, 3'b000, 3'b100, 3'b101, 3'b001, 3'b011, 3'b111};
     case (modulation)
@@ -249,6 +262,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic logic [7:0] slice(input int x_re, input int x_im, input logic [1:0] modulation);
+    /* verilator no_inline_task */
     logic [7:0] bits;
     logic [2:0] amplitude_re;
     logic [2:0] amplitude_im;
@@ -269,6 +283,7 @@ package fzm_model_pkg;
 
   function automatic void equalize(input int f_re[4][4], input int f_im[4][4], input int y_re[4], input int y_im[4],
                                    output int x_re[4], output int x_im[4]);
+    /* verilator no_inline_task */
     longint sum_re;
     longint sum_im;
     for (int k = 0; k < 4; k++) begin
@@ -285,6 +300,7 @@ package fzm_model_pkg;
 
   function automatic logic [159:0] apply(input int f_re[4][4], input int f_im[4][4], input int y_re[4],
                                          input int y_im[4], input logic [1:0] modulation);
+    /* verilator no_inline_task */
     logic [159:0] word;
     int x_re[4];
     int x_im[4];
@@ -302,6 +318,7 @@ package fzm_model_pkg;
   // ==========================================================================
 
   function automatic logic [127:0] g_row_word(input int f_re[4][4], input int f_im[4][4], input int row);
+    /* verilator no_inline_task */
     logic [127:0] word;
     for (int m = 0; m < 4; m++) begin
       word[32 * m +: 16] = f_re[row][m][15:0];
@@ -312,6 +329,7 @@ package fzm_model_pkg;
 
   function automatic void unpack_column(input logic [127:0] word, output int h_re[4], output int h_im[4],
                                         output int d, output int block);
+    /* verilator no_inline_task */
     for (int m = 0; m < 4; m++) begin
       h_re[m] = int'($signed(word[24 * m +: 12]));
       h_im[m] = int'($signed(word[24 * m + 12 +: 12]));
@@ -321,6 +339,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic void unpack_vector(input logic [95:0] word, output int y_re[4], output int y_im[4]);
+    /* verilator no_inline_task */
     for (int m = 0; m < 4; m++) begin
       y_re[m] = int'($signed(word[24 * m +: 12]));
       y_im[m] = int'($signed(word[24 * m + 12 +: 12]));
@@ -328,6 +347,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic logic [127:0] pack_column(input int h_re[4], input int h_im[4], input int d, input int block);
+    /* verilator no_inline_task */
     logic [127:0] word;
     word = '0;
     for (int m = 0; m < 4; m++) begin
@@ -340,6 +360,7 @@ package fzm_model_pkg;
   endfunction
 
   function automatic logic [95:0] pack_vector(input int y_re[4], input int y_im[4]);
+    /* verilator no_inline_task */
     logic [95:0] word;
     for (int m = 0; m < 4; m++) begin
       word[24 * m +: 12] = y_re[m][11:0];
@@ -351,6 +372,7 @@ package fzm_model_pkg;
   // Four column words in, four G buffer rows out
   function automatic void filter_words(input logic [127:0] column[4], input bit unbias,
                                        output logic [127:0] row[4], output int sat_count);
+    /* verilator no_inline_task */
     int h_re[4][4];
     int h_im[4][4];
     int d[4];
@@ -367,6 +389,7 @@ package fzm_model_pkg;
   // G buffer rows and a vector word in, output word out
   function automatic logic [159:0] apply_words(input logic [127:0] row[4], input logic [95:0] vector,
                                                input logic [1:0] modulation);
+    /* verilator no_inline_task */
     int f_re[4][4];
     int f_im[4][4];
     int y_re[4];
