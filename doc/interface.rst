@@ -78,8 +78,9 @@ estimate's first column is accepted are those of that estimate.
 at once. It is 0 while the core is in reset, before the configuration has
 been received, while ``enable`` is 0, while a vector waits for its estimate,
 and while the output side could not take the result at the fixed latency.
-Without contention a vector is accepted every 8 cycles, and its output is
-offered exactly APPLY_LATENCY cycles after the edge at which it was accepted.
+Without contention a vector is accepted every 8 cycles. A vector accepted
+at edge n has its output word offered so that ``eq_valid`` is first sampled 1
+at edge n + APPLY_LATENCY, when the output buffer held no earlier word.
 Outputs leave in the order in which vectors were accepted.
 
 3.3 Equalized output
@@ -163,21 +164,43 @@ filter that is valid at its acceptance, or gives an all-zero output.
 Every error case has a defined outcome, and none stalls a link. The table
 gives each case, its outcome and the sticky bit and counter that record it.
 
-=====================================  ======================================  ==============  ==========
-Case                                   Outcome                                 ERRORS bit      Counter
-=====================================  ======================================  ==============  ==========
-H column with block 273 or more        column discarded; a partial estimate   h_index         DROPPED
-                                       in progress is dropped                  (and disagree)  (for it)
-column of another block before the     partial estimate dropped; the column    disagree        DROPPED
-fourth column of an estimate           starts a new estimate
-first column while pending is 2        all four columns discarded              third_pending   DROPPED
-H buffer full                          ``h_ready`` 0 until a word is free      none            none
-vector with block 273 or more          all-zero output                         rx_index        ZERO
-vector with no filter and no pending   all-zero output                         no_filter       ZERO
-estimate, or whose estimate dropped
-divisor or gain of zero or less in a   saturated reciprocal, section 5 of the  recip_sat       RECIP_SAT
-non-zero row                           block specification
-=====================================  ======================================  ==============  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 32 36 16 16
+
+   * - Case
+     - Outcome
+     - ERRORS bit
+     - Counter
+   * - H column with block 273 or more
+     - column discarded; a partial estimate in progress is dropped
+     - h_index, and disagree for a dropped partial estimate
+     - DROPPED for a dropped partial estimate
+   * - column of another block before the fourth column of an estimate
+     - partial estimate dropped; the column starts a new estimate
+     - disagree
+     - DROPPED
+   * - first column while pending is 2
+     - all four columns discarded
+     - third_pending
+     - DROPPED
+   * - H buffer full
+     - ``h_ready`` 0 until a word is free
+     - none
+     - none
+   * - vector with block 273 or more
+     - all-zero output
+     - rx_index
+     - ZERO
+   * - vector with no filter and no pending estimate, or whose estimate was
+       dropped
+     - all-zero output
+     - no_filter
+     - ZERO
+   * - divisor or gain of zero or less in a non-zero row
+     - saturated reciprocal, section 5 of the block specification
+     - recip_sat
+     - RECIP_SAT
 
 Columns being discarded after a third pending estimate are the three words
 that follow its first column, as long as they carry its block index; a word
@@ -191,8 +214,9 @@ Each reset acts on its own domain only.
 6.1 Core reset
 --------------
 
-``rst_n`` is registered at the pin and acts on the core from the second edge
-at which it is sampled low. While the core is in reset, ``h_ready``,
+``rst_n`` is sampled by a register in each unit and acts on the core from the
+second edge at which it is sampled low, so a low pulse of one cycle resets the
+core. While the core is in reset, ``h_ready``,
 ``rx_ready`` and ``eq_valid`` are 0. A core reset empties the H buffer,
 the engine, the apply unit and the output buffer (work in flight is lost
 without an output), clears the per-block state, the sticky errors and the
@@ -244,7 +268,7 @@ Offset   Name                Type  Reset        Fields
 0x020    COUNT_ZERO          RO    0            [15:0] all-zero outputs of section 5
 0x024    COUNT_DROPPED       RO    0            [15:0] estimates dropped
 0x028    COUNT_RECIP_SAT     RO    0            [15:0] saturated reciprocals of non-zero rows
-0x030    FILTER_LATENCY      RO    constant     [15:0] cycles, first H read to last row written
+0x030    FILTER_LATENCY      RO    constant     [15:0] cycles, engine take to last row written
 0x034    APPLY_LATENCY       RO    constant     [15:0] cycles, vector accepted to output offered
 0x038    ENGINE_INTERVAL     RO    constant     [15:0] cycles between filter starts
 0x03C    LANES               RO    constant     [3:0] complex lanes of the filter engine
@@ -257,5 +281,7 @@ reads 0. The counters saturate at 0xFFFF.
 CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
 of the access. STATUS, ERRORS and the counters are a snapshot of the core that
 is at most 12 ``pclk`` cycles old. core_ready is 1 when the core holds a
-configuration. busy is 1 when the H buffer, the engine, the apply unit or the
-output buffer holds work.
+configuration. busy is 1 while the H port holds a word, the H buffer holds a
+committed estimate or reads one, or the engine, the apply unit or the output
+buffer holds work. The columns of an estimate that is not yet complete do not
+make the core busy.

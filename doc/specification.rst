@@ -162,9 +162,10 @@ For a received vector y and the four rows F_0 to F_3 of its block:
 
 The slicer maps each part of x_k to hard-decision bits with the modulation
 of the filter, by the mapping of 3GPP TS 38.211, section 5.1. The sign bits
-are b0 = (x_I < 0) and b1 = (x_Q < 0). The amplitude level of a part is
-L = the number of thresholds T_j with |x| > T_j (|x| of -32768 is 32768),
-and the amplitude bits follow from L as in the second table. I parts give
+are b0 = (x_I < 0) and b1 = (x_Q < 0). The amplitude level L of a part x
+is the number of thresholds T_j that the magnitude of x exceeds (the
+magnitude of -32768 is 32768), and the amplitude bits follow from L as in
+the second table. I parts give
 the even bits and Q parts the odd bits. Bits above the modulation order are 0.
 
 The thresholds are T_j = floor(2j * 8192 / sqrt(2(N - 1)/3) + 1/2), for
@@ -229,32 +230,656 @@ Output         40k+15 : 40k                 x_k I
 
 The behaviour at the ports, the per-block state, binding of vectors, error
 cases and resets are specified in the interface specification. This section
-gives the internal order.
+gives the internal order. A low pulse of a single cycle on ``rst_n`` resets
+the core, because each unit samples ``rst_n`` in a register of its own
+(section 13.2).
 
 The H buffer is a FIFO of column words, so estimates are filtered in the order
 in which their fourth column is accepted. A block's first column carries the
-modulation and unbias bit in force at its acceptance into the buffer. The
+modulation and unbias bit in force when it is accepted on the H link. The
 engine takes a complete estimate from the head of the buffer, reads its four
 columns, computes the filter, and writes its four rows into the G buffer.
 When the last row is written, the block's state is updated and its modulation
 is stored with it.
 
+8.1 H port
+----------
+
+The H link has a skid buffer of two entries. ``h_ready`` is a register. It is
+1 when the core held a configuration with enable 1 in the cycle before and at
+most one entry will be occupied after the edge, so the link runs at one word
+a cycle while the H buffer takes a word a cycle.
+
+Each accepted word is classified in the cycle in which it is accepted, from
+its block index and the estimate in progress, and enters the skid buffer with
+a command for the H buffer. The first column of an estimate takes the
+modulation and unbias bit that the core holds in that cycle into its bits
+123 to 121. The outcome for each word is given in the next table.
+
+============================  ==============================  =====================================
+Word                          Estimate in progress            Outcome
+============================  ==============================  =====================================
+index 273 or more             none                            discarded, h_index set
+index 273 or more             columns 0 to 2 accepted         discarded, h_index set, and the
+                                                              partial estimate rolled back and
+                                                              dropped
+index below 273               none, or another block          first column of a new estimate, and
+                                                              a partial estimate of another block
+                                                              rolled back and dropped
+same index                    columns 0 to 2 accepted         next column, and the fourth commits
+                                                              the estimate
+============================  ==============================  =====================================
+
+An estimate that is dropped sets disagree, counts in DROPPED, lowers its
+block's pending count and clears its written bit. A third pending estimate is
+the exception, because it was counted when its first column was found.
+
+The sequencer finds whether a first column is a third pending estimate in
+the cycle of its event, one cycle after the column was accepted, when the
+next column may already be in the skid buffer. The first three columns of
+such an estimate are therefore written to the H buffer like any others, and
+its fourth column writes nothing and rolls the three back, so the estimate
+never commits. A word with another index rolls them back in the same way and
+starts a new estimate with no error.
+
+8.2 H buffer
+------------
+
+The H buffer keeps a read pointer, a commit pointer and a write pointer into
+its 1280 words, and counts every word from the read pointer to the write
+pointer as used, committed or not. The H port sends one command per word. A
+command waits while the buffer is full (1280 words used) and in each cycle in
+which the engine reads. The commands are given in the next table.
+
+=========  ==============================================================
+Command    Action
+=========  ==============================================================
+write      the word is written at the write pointer, which then advances
+rollback   the write pointer returns to the commit pointer before the
+           command's write, freeing the uncommitted words
+commit     after the command's write, the commit pointer moves to the
+           write pointer and one more estimate is ready
+=========  ==============================================================
+
+``est_ready`` is a register that is 1 while at least one committed estimate
+has not been taken. When the H port holds no older word, the fourth column
+is written and commits in the cycle after the edge that accepted it, and
+``est_ready`` rises one cycle later.
+
+The SRAM inputs of the H buffer come from registers, which delays the reads
+by one cycle. For ``est_take`` in cycle c the four columns are read in cycles
+c + 2 to c + 5, and no H port write takes place in those cycles. The
+bank-selected SRAM output goes to the engine without a register, so
+``col_valid`` is 1 in cycles c + 3 to c + 6. A word is free once it has been
+read.
+
+8.3 Block events
+----------------
+
+Every block event is applied to the per-block state at the end of the cycle
+in which it is 1. The next table gives when each is raised.
+
+================  ==========================  =====================================================
+Event             Source                      Cycle
+================  ==========================  =====================================================
+first column      H port                      after the edge that accepted the first column
+drop              H port                      after the edge that accepted the word that ended the
+                                              partial estimate
+written           engine and G buffer         the cycle of the last row's write handshake
+================  ==========================  =====================================================
+
+The first-column event raises pending unless pending is already 2, in which
+case the estimate is a third pending one and the state does not change. A
+written event lowers pending, sets written and stores the modulation. A drop
+lowers pending and clears written. All events of one cycle are applied
+together to the state that held during that cycle. When a drop and a written
+event of the same block meet, written ends cleared, because the dropped
+estimate is always the younger one.
+
+8.4 Errors and counters
+-----------------------
+
+Error and counter events are registered once in the sequencer, so a counter
+or ERRORS bit shows an event two edges after the cycle of the event. A clear
+takes the same path, and events in the cycle of the clear count after it.
+DROPPED can rise by two in one edge, when a drop and a third pending first
+column meet.
+
+The status bit busy is 1 while the H port holds a word, the H buffer holds a
+committed estimate or is reading one, or the engine, the apply unit or the
+output buffer holds work. Columns of an estimate that is not yet complete do
+not make the core busy.
+
 9. Filter engine
 ================
 
-(The operation table, the static schedule for the chosen number of lanes,
-the engine interval and the filter latency are given here.)
+The filter engine computes the filter of one estimate on LANES complex
+multiply-accumulate lanes and one reciprocal unit. It holds two estimates at
+once, in the block contexts A and B, and runs a static schedule in which a
+block starts every I cycles (the engine interval). Its last row is written a
+fixed number of cycles after its ``est_take`` (the filter latency). Both
+constants depend on LANES and are reported in the ENGINE_INTERVAL and
+FILTER_LATENCY registers.
+
+The design uses LANES = 3, which comes nearest the planned 50,000 placed
+cells. The first synthesis and placement of each lane count gave 42,031
+placed cells at LANES = 2, 50,738 at LANES = 3 and 60,653 at LANES = 4 (runs
+table).
+
+9.1 Operations
+--------------
+
+Every stored line of section 4 is one lane operation of one to four terms. A
+term is one complex product, and a lane takes one term a cycle. The terms of
+an operation are summed exactly and rounded once, at the end, so the order of
+rounding is that of section 4. The next table gives the terms of one filter.
+
+==========  ==================================  =======
+Step        Operations (ops x terms)            Terms
+==========  ==================================  =======
+k = 0       a 1 x 4, new row 4 x 1              8
+k = 1       v 1 x 4, c 4 x 1, a 1 x 4,          20
+            new row 4 x 1, update 4 x 1
+k = 2       v 2 x 4, c 4 x 2, a 1 x 4,          32
+            new row 4 x 1, update 8 x 1
+k = 3       v 3 x 4, c 4 x 3, a 1 x 4,          44
+            new row 4 x 1, update 12 x 1
+Unbiasing   gain 4 x 4, scale 16 x 1            32
+Total                                           136
+==========  ==================================  =======
+
+The filter also takes 8 reciprocals, one for each divisor and gain. A term
+multiplies the A operand by the B operand as complex numbers, and the addend,
+aligned to the product, enters with the first term. The shift s and the
+width n are those of rnd and sat in section 4. The operands of each kind of
+operation are listed in the next table.
+
+==========  ==========  ===============  ==============  ========  ==  ============
+Operation   A           B                Addend          s         n   Result
+==========  ==========  ===============  ==============  ========  ==  ============
+v           G_j[m]      h_k[m]           none            11        16  v_j
+c           v_j         -h_j[m]          h_k[m] << 11    9         16  c[m]
+a           c[m]        conj(h_k[m])     d_k << 12       6         24  divisor, I
+new row     c[m]        r (real)         none            17 + e    16  G_k[m]
+update      G_k[m]      -v_j             G_j[m] << 11    11        16  G_j[m]
+gain        G_i[m]      h_i[m]           none            4         24  divisor, I
+scale       G_i[m]      r_i (real)       none            15 + e_i  16  F_i[m]
+==========  ==========  ===============  ==============  ========  ==  ============
+
+For the new row the lane negates the Q product, which gives conj(c) r. The
+divisor operations keep only the I part, which is the real part of section 4.
+The scale operation writes F_i[m] over G_i[m].
+
+9.2 Microarchitecture
+---------------------
+
+Each context holds the registers of one estimate. Every group sits behind its
+own clock gate and is loaded only in the cycle it is written. The registers
+of one context are listed in the next table.
+
+==============  ======  =====  ===========================================
+Register        Count   Bits   Loaded by
+==============  ======  =====  ===========================================
+h[k][m]         16      24     column k
+d[k]            4       16     column k
+block, mod      1       12     column 0 (block index, modulation, unbias)
+c[m]            4       32     column 0 (4 h_0[m]), c operations
+v[j]            3       32     v operations
+G[j][m]         16      32     new row, update and scale operations
+==============  ======  =====  ===========================================
+
+A lane has four stages, and every multiplier input is taken from a register
+of its own.
+
+1. Operand select loads the A, B and addend registers of the lane from either
+   context, with B negated where the operation needs it. The A register can
+   also take the result that any lane rounds in the same cycle. The B
+   register takes the reciprocal result in the cycle it leaves the unit, or
+   later from the lane's copy register.
+2. Multiply forms the four 16 x 17 bit products of the complex product. The
+   addend joins the two products of the I and Q sums that carry it.
+3. Sum adds the products into a 36-bit sum, which starts anew at the first
+   term of an operation, so sums are exact.
+4. Round applies rnd and sat at the shift of the operation, which is fixed or
+   taken from the reciprocal, and writes the context register or the divisor
+   register of the reciprocal unit.
+
+An operation of n terms issued in cycle t is written at the end of cycle
+t + n + 2. A later operation reads the result from the context from cycle
+t + n + 3, or takes it into its A register in cycle t + n + 2.
+
+The reciprocal unit has four stages as well. They are normalization (divisor
+of zero or less replaced, leading one, shift), seed (rounding of m, seed
+table) and the two products of the Newton step. The unit takes one divisor a
+cycle. A divisor written at the end of cycle w gives r and e in cycle w + 4.
+A new row or scale operation issued in that cycle takes r into its B
+register, and one issued by the same lane in the cycle after keeps it there.
+A lane that issues one later takes r from its own copy register, which the
+schedule loads in cycle w + 4 and keeps for that row until its last use. A
+saturated reciprocal of a non-zero row raises ``recip_sat_evt`` for one
+cycle, in cycle w + 2. The lane flags a row as non-zero when any A operand of
+the divisor operation (c[m] or G_i[m]) is non-zero.
+
+The control of every cycle comes from a table of control words, one for each
+slot of the interval. A word holds the issue, sum and round fields of each
+lane, the copy loads and the marks of final rows, and a counter steps through
+the slots. Phase 0 is the block taken at the last start slot and phase 1 the
+one before. Each field names the phase of its operation, which the engine
+maps to a context. The gain and scale operations of a context whose unbias
+bit is 0 are dropped, so that F_i = G_i and no gain is computed.
+
+9.3 Schedule
+------------
+
+The schedule is a modulo schedule. The operations of one block are placed at
+fixed cycles after its start, and no two of them share a lane or the
+reciprocal unit in cycles that are equal modulo I, so blocks I cycles apart
+never meet. The generator places the operations in the order of section 4,
+each at the first cycle at which its operands are ready and a lane is free,
+and repeats the placement with seeded random deferrals. It keeps the smallest
+I for which a placement ends within the latency limit of 160 cycles and
+within two intervals, and the shortest latency found at that I.
+
+For LANES = 3 the interval is 68 cycles. The cycle table below was produced
+by ``tclsh scripts/gen_schedule.tcl -report 3``. It counts cycles from the
+cycle of ``est_take`` (cycle 0). Column k reaches the engine in cycle 3 + k
+and is in the context from cycle 4 + k. Issue is the cycle of the first term,
+and Written is the cycle at whose end the result is stored. Operation names
+give the step and the element. For example v2.1 is v_1 of step 2, c2.3 is
+c[3] of step 2, s2.0 is G_2[0], u3.1.2 is the update of G_1[2] in step 3, g0
+is gain_0 and f0.2 is F_0[2].
+
+=========  ====  =====  =====  =======
+Op         Lane  Issue  Terms  Written
+=========  ====  =====  =====  =======
+a0            0      4      4       10
+s0.0          0     14      1       17
+s0.1          1     14      1       17
+s0.2          2     14      1       17
+s0.3          0     15      1       18
+v1.0          0     17      4       23
+c1.0          1     23      1       26
+c1.1          0     23      1       26
+c1.2          2     23      1       26
+c1.3          0     24      1       27
+a1            2     26      4       32
+s1.0          0     36      1       39
+s1.1          1     36      1       39
+s1.2          2     36      1       39
+s1.3          0     37      1       40
+u1.0.0        0     39      1       42
+u1.0.2        1     39      1       42
+u1.0.1        0     40      1       43
+u1.0.3        2     40      1       43
+v2.1          1     40      4       46
+v2.0          0     42      4       48
+c2.0          0     47      2       51
+c2.1          1     47      2       51
+c2.2          2     47      2       51
+c2.3          0     49      2       53
+a2            0     51      4       57
+s2.0          0     61      1       64
+s2.1          1     61      1       64
+s2.2          2     61      1       64
+s2.3          0     62      1       65
+u2.0.0        0     64      1       67
+u2.0.2        1     64      1       67
+u2.1.0        2     64      1       67
+u2.0.1        1     65      1       68
+u2.0.3        2     65      1       68
+u2.1.1        0     65      1       68
+u2.1.2        0     66      1       69
+u2.1.3        1     66      1       69
+v3.2          2     66      4       72
+v3.0          0     67      4       73
+v3.1          1     67      4       73
+c3.0          2     72      3       77
+c3.1          1     73      3       78
+c3.2          2     75      3       80
+c3.3          0     76      3       81
+a3            1     78      4       84
+s3.0          1     88      1       91
+s3.1          2     88      1       91
+s3.2          0     89      1       92
+s3.3          1     89      1       92
+u3.0.0        1     92      1       95
+u3.0.2        2     92      1       95
+u3.0.1        0     93      1       96
+u3.0.3        1     93      1       96
+u3.1.0        2     93      1       96
+u3.1.1        0     94      1       97
+u3.1.2        1     94      1       97
+u3.1.3        1     95      1       98
+u3.2.0        0     95      1       98
+u3.2.1        0     96      1       99
+g3            1     96      4      102
+u3.2.2        0     97      1      100
+u3.2.3        0     98      1      101
+g0            2     98      4      104
+g1            0     99      4      105
+g2            1    100      4      106
+f3.0          0    106      1      109
+f3.1          1    106      1      109
+f3.2          2    106      1      109
+f3.3          2    107      1      110
+f0.0          0    109      1      112
+f0.1          2    109      1      112
+f0.2          2    110      1      113
+f0.3          2    111      1      114
+f1.0          1    112      1      115
+f1.1          2    112      1      115
+f1.2          1    113      1      116
+f1.3          2    113      1      116
+f2.0          0    114      1      117
+f2.1          0    123      1      126
+f2.2          0    124      1      127
+f2.3          0    125      1      128
+=========  ====  =====  =====  =======
+
+Rows become final in the order 3, 0, 1, 2, at the end of cycles 110, 114, 116
+and 128. The write-back register takes a final row in the next cycle and
+offers it in the cycle after, so without contention the rows are written in
+cycles 112, 116, 118 and 130.
+
+9.4 Interval and latency
+------------------------
+
+FILTER_LATENCY counts from the cycle of ``est_take`` (cycle 0) to the cycle
+in which the write handshake of the last row takes place, with
+``g_wr_ready`` at 1. The first H read comes two cycles after ``est_take``,
+so the figure bounds the time from the first read with two cycles to spare.
+The constants for each lane count are given in the next table. The slot
+time is that of 273 estimates taken back to back, 273 x I ns.
+
+=====  ========  =======  =========
+LANES  Interval  Latency  Slot time
+=====  ========  =======  =========
+2      80        154      21.8 us
+3      68        130      18.6 us
+4      61        120      16.7 us
+=====  ========  =======  =========
+
+A third or fourth lane shortens the interval by less than the lane count
+suggests, because with two contexts the latency must fit within two
+intervals.
+
+9.5 Contention
+--------------
+
+The slot counter waits at slot 0 while no block is in flight, so an estimate
+that finds the engine idle is taken at once. The engine raises ``est_take``
+only in slot 0, while ``est_ready`` is 1 and the next context is free, and
+contexts are taken in turn. An estimate that arrives while a block is in
+flight waits for the next slot 0, up to I - 1 cycles. That wait counts as
+contention and is not part of the latency.
+
+The write-back register holds a row until ``g_wr_ready`` is 1, and the rows
+behind it wait in their context. The rows of the younger block are written
+only after the last row of the older one. A context stays busy until its
+last row has been written, so a stalled block can only delay the estimate
+that would take its context next, to the first slot 0 after its last row. The
+schedule of the other block runs on unchanged, and no operation waits on the
+write-back, so contention stretches the latency of the stalled block cycle
+for cycle and never alters a result.
 
 10. Apply pipeline
 ==================
 
-(The apply pipeline, its interval of 8 cycles and its latency are given here.)
+The apply unit takes one received vector every 8 cycles, reads the four G
+rows of its block, forms the 16 complex products on two complex lanes and
+emits four rounded symbols with their hard decisions. Its latency is the
+constant APPLY_LATENCY of 13 cycles, which the APPLY_LATENCY register
+reports. As in the interface specification, a vector accepted at edge n has
+``eq_valid`` first sampled 1 at edge n + 13. No stage stalls once a vector
+has started, so the latency is the same under sustained traffic.
+
+In this section cycle n is the clock cycle that begins with edge n, and the
+vector is accepted at edge 0. Cycle 0 is therefore its lookup cycle.
+
+10.1 Datapath
+-------------
+
+The port register holds the vector word and its block index from edge 0
+until the next vector is accepted. It is the only copy of the vector at the
+west edge, and every later stage reads it across the die.
+
+The complex product uses three real multipliers. With F = a + jb and
+y = c + jd, the lane forms c(a + b), a(d - c) and b(c + d), and the real and
+imaginary parts are c(a + b) - b(c + d) and c(a + b) + a(d - c). The sums
+are exact, so the result is the sum of products of section 6. The received
+operands c, d - c and c + d are recoded into radix-4 digits once per vector,
+and the filter elements and the sum a + b are formed as each row is read.
+
+Lane 0 multiplies element 0 of a row in the first cycle and element 2 in
+the second, and lane 1 takes elements 1 and 3. A row is read from its SRAM
+once. Elements 0 and 1 go straight to the lanes, and elements 2 and 3 wait
+one cycle in a spare register. The products of the two halves of a row are
+kept in two registers. The next stage adds all eight terms of each part,
+rounds with rnd(x, 9), saturates to 16 bits and slices with the modulation
+bound to the vector.
+
+10.2 Schedule
+-------------
+
+The next table gives the work of each cycle for a vector that finds a valid
+filter. Rows are read in alternate cycles, so the SRAM of the block is free
+for engine writes in the other cycles.
+
+=====  ==================================================  =========================================
+Cycle  Work                                                Loaded at the end of the cycle
+=====  ==================================================  =========================================
+0      lookup of the block state, binding                  start token, bank of the block
+1      read request of row 0                               SRAM address of row 0
+2      row 0 data, sum a + b, digits of c, d - c, c + d    lane and spare registers, operand register
+3      products of elements 0 and 1 of row 0, read row 1   first-half products, lane from spare
+4      products of elements 2 and 3 of row 0, row 1 data   second-half products, lane and spare
+5      sum, rounding and decisions of layer 0, read row 2  layer 0 word
+7      same for layer 1, read row 3                        layer 1 word
+9      same for layer 2                                    layer 2 word
+11     same for layer 3                                    output register
+=====  ==================================================  =========================================
+
+Cycles 5 to 10 repeat the work of cycles 3 and 4 for rows 1 to 3 as the
+table implies. The output register is loaded at edge 12, so ``eq_valid`` is
+1 in cycle 12 and is first sampled 1 at edge 13. The hold of section 10.5 is
+1 in cycles 1 to 7.
+
+A vector with block index 273 or more, or with no filter and no pending
+estimate, takes the same slot without reading the G buffer. Its output word
+is all zero, is loaded at edge 12 like any other and is counted.
+
+10.3 Admission
+--------------
+
+``rx_ready`` comes from a flip-flop. It is 1 in a cycle only if a vector
+accepted at the end of that cycle can start at once and its output word will
+find an entry of the output buffer at edge 12. The flip-flop is set for cycle
+n + 1 when all of the conditions in the next table hold in cycle n.
+
+================================================  ============================================
+Condition in cycle n                              Reason
+================================================  ============================================
+``enable`` is 1 and the core is configured        links stop at a transfer boundary
+no vector is accepted at edge n + 1               one vector per slot
+the port register is free in cycle n + 1          the vector in it reads its block to cycle 7
+buffered words and vectors in flight are 1 or 0   a finished word always finds an entry
+================================================  ============================================
+
+The port register is free when it holds no vector, or from cycle 7 of the
+vector it holds, counted from its lookup or its release. A vector therefore
+holds the port for cycles 0 to 6, and the next one is accepted at edge 8 at
+the earliest.
+
+10.4 Waiting vectors
+--------------------
+
+A vector whose block has a pending estimate at lookup waits for the newest
+pending estimate, as section 4.2 of the interface specification states. The
+engine writes estimates in order, so a write event completes the oldest
+pending estimate of its block. A drop event removes the estimate in progress
+at the H port, which is the newest. The apply unit keeps two bits for the
+waiting vector. One records whether an older estimate of its block is still
+pending (pending was 2 at lookup), and the other whether a newer one has
+started since (a first column of its block from the lookup cycle on). Events
+in the lookup cycle count, since the looked-up state does not hold them yet.
+
+A write event of the block releases the vector when no older estimate is
+pending. The vector then starts as in section 10.2, with the release cycle as
+its cycle 0 and the modulation of that write. If the release cycle begins
+with edge r, its output register is loaded at edge r + 12 and ``eq_valid``
+is first sampled 1 at edge r + 13. A drop event releases the vector when no
+newer estimate has started, and it then gives an all-zero word, counted as
+no_filter. Other events only clear the matching bit. While a vector waits,
+``rx_ready`` is 0.
+
+10.5 Hold of rows under read
+----------------------------
+
+From cycle 1 to cycle 7 of a vector that reads the G buffer, ``hold_valid``
+is 1 and ``hold_block`` is the vector's block, so that no row of that block
+is written until its last read has been issued. No write of the block can
+happen in cycle 0 itself. At lookup the block has no pending estimate, and
+at a release the write of that cycle is the last row of the estimate, whose
+successor writes its rows much later.
+
+10.6 Output buffer
+------------------
+
+The output buffer holds two words, the output register that drives
+``eq_data`` and one skid register behind it. A finished word enters the
+output register when it is empty or being taken in that cycle, and the skid
+register otherwise. Words leave in the order of acceptance, and ``eq_data``
+holds its value until the next word is loaded.
+
+The admission rule of section 10.3 reserves an entry for every vector in
+flight, so a finished word never waits inside the pipeline. Contention from
+``eq_ready`` at 0 shows only as ``rx_ready`` at 0 and as words waiting in
+the buffer. A word that finds the output register free is first sampled at
+edge n + APPLY_LATENCY, where n is the edge of its acceptance or the edge
+that begins its release cycle. A word that waits is loaded into the output
+register at the edge at which the word ahead of it is taken, and is first
+sampled at the next edge.
+
+10.7 G buffer arbitration
+-------------------------
+
+``g_wr_ready`` is 0 in a cycle in which the apply unit reads the SRAM that
+holds ``g_wr_block``, and while ``hold_valid`` is 1 with ``hold_block``
+equal to ``g_wr_block``. It does not depend on ``g_wr_valid``. The order of
+reads and writes and the longest wait of a write are given in section 12.
+
+The read port of the G buffer is described in the next table, with
+directions seen from the G buffer. A read requested in cycle n gives its row
+in cycle n + 1. In other cycles the read data is zero.
+
+==============  =====  =====  ===============================================
+Signal          Dir    Width  Function
+==============  =====  =====  ===============================================
+g_rd_valid      in     1      read of a row in this cycle
+g_rd_bank       in     5      SRAM of the block, one-hot, from a register
+g_rd_addr       in     8      4 (b div 5) + r
+g_rd_data       out    128    row read in the previous cycle
+==============  =====  =====  ===============================================
 
 11. Register stages
 ===================
 
-(The stage table of the filter and apply datapaths, with the path-delay
-window of each stage, is given here.)
+The tables below list each register-to-register stage of the filter and
+apply datapaths, the SRAM fetch stages included, with its window of path
+delay at SS. The window runs from the launching clock edge to the data pin
+of the end register or SRAM, with the SRAM access derated by 10%. Windows of
+stages that start or end at an SRAM rest on its abstract timing model and
+are estimates. The windows are checked on the synthesized netlist and on the
+placed design. After routing, the worst slack of every stage at SS must be
+positive, and the loosest stage must be within 250 ps of the tightest.
+
+Every stage does part of the work, so no register stage inside the filter
+or apply latency only carries data. From and To name the registers of a
+stage in the flat netlist, in which ``*`` matches any part of a name.
+
+11.1 Filter engine
+------------------
+
+The stages of the filter engine are given in the next table. Each ends at
+the named registers of both contexts and of every lane.
+
+=====  ================  ===================================  ================================  ============================================  =========
+Stage  Name              From                                 To                                Work                                          Window ps
+=====  ================  ===================================  ================================  ============================================  =========
+E1     H column capture  ``u_h_buffer.g_bank*``,              ``*g_context*.g_column*``,        column word across the die to both contexts,  600 - 850
+                         ``u_h_buffer.read_bank*``            ``*g_context*.g_residual*``       4 h_0 into c at column 0
+E2     Operand select    ``u_filter_engine.issue_control*``,  ``*g_lane*.a_*``,                 decode of the word and the phase, select of   700 - 850
+                         ``u_filter_engine.phase_*``,         ``*g_lane*.b_*``,                 A (2 x 23 sources), B (2 x 19) and addend (2
+                         ``*g_context*.*``,                   ``*g_lane*.addend_*``             x 28), negation of B
+                         ``*g_lane*.copy_*``
+E3     Multiply          ``*g_lane*.a_*``,                    ``*g_lane*.product_*``            four 16 x 17 bit products, addend into the I  750 - 850
+                         ``*g_lane*.b_*``,                                                      and Q sums
+                         ``*g_lane*.addend_*``
+E4     Sum               ``*g_lane*.product_*``,              ``*g_lane*.sum_*``,               36-bit sum of two products with the sum or    700 - 850
+                         ``*g_lane*.sum_*``,                  ``*g_lane*.shift_*``              zero, conjugate, shift plus e of the
+                         ``*g_lane*.exponent_2*``                                               reciprocal
+E5     Round             ``*g_lane*.sum_*``,                  ``*g_context*.g_residual*``,      shift of 0 to 25 places, rounding,            700 - 850
+                         ``*g_lane*.shift_*``                 ``*g_context*.g_projection*``,    saturation to 16 or 24 bits, write select of
+                                                              ``*g_context*.g_filter*``,        both contexts, A of a lane that takes the
+                                                              ``*u_reciprocal.divisor_q*``,     result at once
+                                                              ``*g_lane*.a_*``
+E6     Normalize         ``*u_reciprocal.divisor_q*``         ``*u_reciprocal.normal_q*``,      divisor of zero or less replaced, leading     650 - 850
+                                                              ``*u_reciprocal.position_q*``     one, left shift
+E7     Seed              ``*u_reciprocal.normal_q*``,         ``*u_reciprocal.mantissa_q*``,    rounding of m, seed table, e                  650 - 850
+                         ``*u_reciprocal.position_q*``        ``*u_reciprocal.seed_q*``,
+                                                              ``*u_reciprocal.exponent_q*``
+E8     Newton product    ``*u_reciprocal.mantissa_q*``,       ``*u_reciprocal.correction_q*``,  m s, 2^28 - t, rounding                       750 - 850
+                         ``*u_reciprocal.seed_q*``            ``*u_reciprocal.newton_seed_q*``
+E9     Newton result     ``*u_reciprocal.correction_q*``,     ``*g_lane*.b_*``,                 s u, rounding, into the B or copy register    750 - 850
+                         ``*u_reciprocal.newton_seed_q*``     ``*g_lane*.copy_*``               of every lane
+E10    G write-back      ``*g_context*.g_filter*``,           ``u_filter_engine.g_wr_data*``    oldest final row, row select of both          600 - 850
+                         ``u_filter_engine.rows_ready*``,                                       contexts
+                         ``u_filter_engine.write_context*``
+=====  ================  ===================================  ================================  ============================================  =========
+
+Stage E1 starts at the clock of the H buffer SRAM, so that the column word
+reaches the contexts straight from the bank select. Stage E5 also carries a
+lane result into the A register of an operation issued in the cycle of its
+write, and stage E9 carries the reciprocal into the B register in the cycle
+it leaves the unit, so both end at lane operand registers as well as at
+their own.
+
+11.2 Apply datapath
+-------------------
+
+The port register sits at the west edge beside the vector pins, and the
+three stages that start from it carry the vector across the die to the apply
+unit over the G buffer. The stages are listed in the next table in the order
+of the schedule of section 10.2.
+
+=====  ================  =========================  =========================  ============================================  =========
+Stage  Name              From                       To                         Work                                          Window ps
+=====  ================  =========================  =========================  ============================================  =========
+A1     Lookup            ``u_apply.port_block*``    ``u_apply.stage*``,        lookup of the block state in the sequencer,   750 - 850
+                                                    ``u_apply.hold_valid*``,   return across the die, binding with the
+                                                    ``u_apply.rd_valid*``,     events of the cycle, start token and hold
+                                                    ``u_apply.slot_*``,
+                                                    ``u_apply.wait*``
+A2     Row address       ``u_apply.port_block*``    ``u_g_buffer.g_bank*``,    crossing the die, block div 5 and mod 5, row  600 - 800
+                                                    ``u_apply.rd_bank*``       address, choice of read or write address
+A3     Row fetch         ``u_g_buffer.g_bank*``     ``u_apply.lane_filter*``,  read access, channel wire, bank select, sum   650 - 800
+                                                    ``u_apply.spare_filter*``  a + b, element select
+A4     Operand recoding  ``u_apply.port_data*``     ``u_apply.operand*``       crossing the die, d - c and c + d, radix-4    600 - 750
+                                                                               recoding of c, d - c and c + d
+A5     Multiply          ``u_apply.lane_filter*``,  ``u_apply.first_half*``,   digit select of the half, partial products,   700 - 850
+                         ``u_apply.operand*``       ``u_apply.second_half*``   adder tree and carry network of three
+                                                                               products
+A6     Sum and slice     ``u_apply.first_half*``,   ``u_apply.g_layer*``,      eight-term sums, rnd(x, 9), sat16, slicer     700 - 850
+                         ``u_apply.second_half*``   ``u_apply.eq_data*``,      with the bound modulation, output word
+                                                    ``u_apply.skid_data*``     select
+=====  ================  =========================  =========================  ============================================  =========
+
+The SRAM address and chip enable are driven straight from A2 and from the
+registered read bank, so the SRAM input latch ends that stage. The spare
+register feeds the lane register in the second cycle of a row, and the layer
+words and the skid register feed the output register. These paths are short,
+but their end registers also take the long paths of A3 and A6, which set the
+stage.
 
 12. Memories
 ============
@@ -263,30 +888,395 @@ Each buffer holds 1280 words in five SRAMs of 256 words. A slot needs 1092
 words in each.
 
 The H buffer is a circular FIFO of column words. Word w (0 to 1279) lies in
-SRAM w div 256 at address w mod 256. The engine's read of a column wins over a
-write from the H port; the H port holds its word for a cycle and the link is
-held by its skid buffer.
+SRAM w div 256 at address w mod 256. The engine's reads of an estimate win
+over writes from the H port. The H port holds its word through the four read
+cycles, and the link is held by its skid buffer.
 
 The G row of block b, row r, lies in SRAM b mod 5 at address 4 (b div 5) + r,
 so the four rows of a block share one SRAM and the highest address used is
 219. An apply read wins over an engine write. The engine keeps the row in its
 write-back register until the port is free. An apply vector reads one SRAM in
-4 of every 8 cycles, so a write waits at most 4 cycles.
+alternate cycles, 4 of every 8, so a write to that SRAM waits one cycle. A
+write of a block whose older filter a vector still reads is held until the
+vector's last read has been issued, at most 7 cycles.
 
 13. Clocks, resets and crossings
 ================================
 
-(Clocking, reset behaviour and the crossings are given here.)
+13.1 Clocks
+-----------
+
+The core runs on ``clk`` and the APB registers on ``pclk``. The two clocks
+have no fixed phase, and the only paths between them are the crossings of
+section 13.4. The logic on each clock is given in the next table.
+
+=======  =======  ==========================================================
+Clock    Period   Logic
+=======  =======  ==========================================================
+clk      1.0 ns   H port, H buffer, sequencer, filter engine, G buffer,
+                  apply unit, core side of the APB registers
+pclk     5.0 ns   APB slave, CONTROL, MODULATION, status copy, APB side of
+                  the crossings
+=======  =======  ==========================================================
+
+13.2 Reset registers
+--------------------
+
+Both resets are synchronous and active low, and each acts on its own domain
+only.
+
+Each of the seven core units (H port, H buffer, sequencer, filter engine,
+G buffer, apply unit and the core side of the APB registers) samples
+``rst_n`` in a register of its own, placed with the unit, and that register
+drives the unit's reset net. A low sample at edge n therefore resets every
+core register at edge n + 1, which is the second edge at which a reset of
+two or more cycles is sampled low. A low pulse of a single cycle also resets
+the core. After the first high sample at edge m the core runs from edge
+m + 1. A transfer accepted at edge n or n + 1 is lost with the rest of the
+work in flight.
+
+``presetn`` is sampled by one register at the pin. The APB side's registers
+take their reset values at an edge that samples ``presetn`` low while that
+register also holds a low sample, which is the second edge of the reset.
+They leave reset at the first edge that samples ``presetn`` high, so that an
+access whose setup phase is the first cycle with ``presetn`` high completes
+without a wait state. The pin itself also clears the start of an access, so
+``pready`` is 0 in every cycle that follows an edge that samples ``presetn``
+low. An access phase whose setup phase fell in the reset is completed one
+cycle late rather than held.
+
+13.3 Each reset alone
+---------------------
+
+The next table gives what each reset does when the other domain keeps
+running.
+
+=============  ===========================================  ===========================================
+Reset          Core domain                                  APB domain
+=============  ===========================================  ===========================================
+rst_n alone    H buffer, engine, apply unit and output      registers keep their values and accesses
+               buffer emptied, and per-block state,         complete, STATUS.core_ready reads 0 until
+               errors, counters and the configuration       the configuration arrives, and ERRORS and
+               copy cleared. ``h_ready`` and ``rx_ready``   the counters keep their last values until
+               stay 0 until the configuration arrives       the next status message
+presetn alone  work, per-block state, errors and counters   CONTROL, MODULATION and the status copy
+               kept. The core receives the reset            reset, and the configuration sent again
+               configuration, so both links stop at the
+               next transfer
+=============  ===========================================  ===========================================
+
+13.4 Crossings
+--------------
+
+Each crossing is a four-phase handshake with held data. The request and the
+acknowledge each pass one two-stage ``fzm_sync`` in the receiving domain. The
+receiver loads the held data only in the cycle after its synchronized request
+rises, and the sender changes the data only while its request and its
+synchronized acknowledge are both 0. The crossings are listed in the next
+table.
+
+=============  ==========  ==================================  =========================================
+Crossing       Direction   Held data                           Sent
+=============  ==========  ==================================  =========================================
+configuration  pclk to     enable, unbias, modulation, clear   after ``presetn``, after a write to
+               clk         (5 bits)                            CONTROL or MODULATION or a 1 to CLEAR,
+                                                               and while the core holds no
+                                                               configuration
+status         clk to      busy, ERRORS and the five counters  continuously
+               pclk        (87 bits)
+core ready     clk to      ``cfg_valid`` as a level            not a message
+               pclk
+=============  ==========  ==================================  =========================================
+
+A handshake takes about six ``pclk`` cycles from request to request. A
+CONTROL or MODULATION write therefore reaches the core within eight ``pclk``
+cycles of its setup phase, and the status copy read over APB is at most ten
+``pclk`` cycles old. The clear bit travels in one message only and is
+dropped from the sender's copy once that message is loaded.
+
+After a core reset the status sender waits 31 core cycles before its first
+request. A request cut short by the reset can still be rising through the APB
+side's synchronizer, and that capture must find the held data unchanged.
+
+13.5 Configuration after a reset
+--------------------------------
+
+The core holds no configuration after its own reset, so ``cfg_valid`` is 0
+and stays 0 until a message arrives. The APB side sends whenever its
+synchronized copy of ``cfg_valid`` is 0 and its handshake is idle, and a
+request that was waiting when the core reset is captured as soon as the core
+leaves reset. The configuration is then in the core within 25 core cycles of
+the first edge that samples ``rst_n`` high, whatever the handshake was doing
+when the reset came, and ``h_ready`` and ``rx_ready`` follow one cycle later.
+No toggle parity is kept on either side, so a reset of one domain cannot
+leave the two sides out of step.
+
+After ``presetn`` the APB side marks its configuration as unsent and sends
+the reset values (enable 0, unbias 1, QPSK) at its first idle cycle. The core
+keeps its per-block state and counters and stops accepting on both links.
 
 14. Floorplan, power grid, scan and clock gating
 ================================================
 
-(The derived outline, macro placement, grid, scan chains and clock gating are
-given here.)
+The macro is a rectangle of 1.5:1, long from west to east. The ten SRAMs
+stand in one row along the south edge, and the logic fills a band of about
+77 um above them, in the order of the data flow. The H port and sequencer
+lie over the H buffer, the filter engine in the middle and the apply unit
+over the G buffer. Figures in this section are for LANES = 3 and come from
+the first placement run at LANES = 3 (runs table).
+
+14.1 Outline
+------------
+
+The core is sized from the synthesis at LANES = 3 so that cells, taps and
+SRAMs fill 56% of it on the routed design. The synthesized netlist holds
+46,697 cells, of which 7,379 are registers and ten are SRAMs. The scan
+flip-flops are counted as they are, since the 7,379 flip-flops of this
+design make scan cost 8% of the cell area rather than 5%. The clock tree,
+timing repair and hold buffers are allowed 15% of the synthesized cell area.
+The derivation is given in the next table.
+
+=====================================  =============  ================================
+Item                                   Area (um2)     Basis
+=====================================  =============  ================================
+Synthesized standard cells             6,644          46,687 cells
+Scan flip-flops                        539            7,379 flip-flops of 0.073 um2
+Clock tree, repair and hold buffers    997            15% of the synthesized cells
+Taps and end caps                      185            6,348 cells
+SRAMs                                  14,045         10 of 16.72 x 84 um
+Total on the routed design             22,410
+Core at 56%                            40,018
+=====================================  =============  ================================
+
+The core is made of whole rows and sites, which puts it 0.2% above the
+target, and the die adds a margin of 1.08 um on each side. The outline is
+given in the next table.
+
+=====================  =====================================  ==================
+Outline                Size                                   Area (um2)
+=====================  =====================================  ==================
+Core                   245.052 x 163.620 um (4,538 sites,     40,095
+                       606 rows)
+Die                    247.212 x 165.780 um, aspect 1.491     40,983
+=====================  =====================================  ==================
+
+The placed design fills 54.4% of the core, and placement repair leaves a
+worst slack of +39.9 ps at SS with ideal clocks. The clock tree and hold
+buffers take the utilization to about 56% once routed.
+
+14.2 SRAM row
+-------------
+
+The SRAMs stand flush with the south edge of the core as five pairs, each
+pair with a channel of 10 um between its two SRAMs and the pairs back to back.
+The H buffer takes the west half and the G buffer the east half, so the middle
+pair holds H4 and G0. The width left over is split between the west and east
+ends (13.88 and 13.97 um). The LEF of the SRAM has every pin on its west
+edge, with the read data in the lowest 36.6 um. The west SRAM of each pair is
+turned by 180 degrees and the east SRAM is mirrored about the horizontal axis
+(R180 and MX), so that both pin edges face the channel and the read data lie
+in the upper part, next to the logic band. The write data lie in the middle,
+and the address, enables and clock in the lowest 5.6 um. The place of each
+SRAM is given in the next table, with x as the west edge in die coordinates.
+
+========  ===========  ========================  ============
+SRAM      x (um)       Buffer and bank           Orientation
+========  ===========  ========================  ============
+H0        14.958       H buffer, bank 0          R180
+H1        41.678       H buffer, bank 1          MX
+H2        58.398       H buffer, bank 2          R180
+H3        85.118       H buffer, bank 3          MX
+H4        101.838      H buffer, bank 4          R180
+G0        128.558      G buffer, bank 0          MX
+G1        145.278      G buffer, bank 1          R180
+G2        171.998      G buffer, bank 2          MX
+G3        188.718      G buffer, bank 3          R180
+G4        215.438      G buffer, bank 4          MX
+========  ===========  ========================  ============
+
+Rows start 2.16 um above the SRAMs and 1.08 um beside them. The channels keep
+their rows, because the address and clock pins lie 80 um below the logic band
+and need their drivers, clock buffers and hold buffers close by. A channel row
+is 7.84 um long and takes its taps as end caps at both ends. A soft placement
+blockage over each channel keeps the logic of global placement out, and only
+repair and later steps put cells there.
+
+14.3 Pins
+---------
+
+The pins are placed by edge as the next table gives. The pins on the west
+and east edges lie beside the logic band, above the SRAM row. The south edge
+has no pins.
+
+=====  ===========================================  =====  ============
+Edge   Ports                                        Pins   Layers
+=====  ===========================================  =====  ============
+West   H link and received vectors                  237    M4, M6
+East   equalized output link                        162    M4, M6
+North  clocks, resets, APB, scan_en, scan ports     118    M5, M7
+=====  ===========================================  =====  ============
+
+14.4 Power grid
+---------------
+
+The supply mesh is on M8 and M9, and the block's VDD and VSS pins are its M9
+straps. Signals use M1 to M7 only. The rails on M1 and M2 run parallel to M8,
+so narrow M5 straps under the M9 straps collect the rails through stacked
+vias and meet M8 at every crossing. The same M5 straps cross the SRAMs and
+join their M4 supply bars. The layers are given in the next table.
+
+=======  ===========  ===========  ======================================
+Layer    Direction    Width (um)   Pitch of each net (um)
+=======  ===========  ===========  ======================================
+M9       vertical     1.2          10.8, VDD and VSS 5.4 apart, block pins
+M8       horizontal   1.2          10.8, VDD and VSS 5.4 apart
+M5       vertical     0.12         10.8, under the M9 straps
+M1, M2   horizontal   0.018        rails of the cell rows
+=======  ===========  ===========  ======================================
+
+The vias from M5 to M8 have a cut pitch of 80 nm and those from M8 to M9 of
+114 nm, to keep the cuts at the spacing of the rules. The static drop has not
+been analyzed yet.
+
+14.5 Scan
+---------
+
+Each flip-flop is replaced by its SDFH scan twin after the floorplan, under
+its own name, and the chains are stitched by location after global
+placement. The 141 flip-flops of pclk form chain 15 (scan_in[15] to
+scan_out[15]), and the flip-flops of clk fill chains 0 to 14 with 482 or 483
+each. The clk flip-flops are cut into 15 stripes of equal length from west to
+east. A chain runs down the west half of its stripe and up the east half, so
+that both of its ends lie near the north edge, and the chains take their pins
+in the same west to east order. The first stage of every synchronizer is
+followed in its chain by its own second stage, so that it drives nothing
+else and never ends a chain. The SDFH has only an inverting output, so the
+data inverts at every stage of a chain.
+
+scan_en drives a tree of BUFx4f buffers built by location, with at most 24
+loads on each buffer. The tree has 323 buffers at the leaves, 16 above them
+and one at the root.
+
+14.6 Clock gating
+-----------------
+
+Every register group with a common enable sits behind a fzm_clock_gate
+(ICGx2), whose test enable is scan_en, so that shift clocks every flip-flop.
+The synthesized design holds 96 clock gates, and 5,630 of the 7,379
+flip-flops (76%) are clocked through one. The rest are control registers on
+the free-running clock.
+
+14.7 Threshold voltages
+-----------------------
+
+Cells come from the LVT, SLVT and RVT libraries, and flip-flops from LVT
+alone. SLVT takes 3,943 of 46,687 synthesized cells (8.4%) and 5,110 of
+50,393 placed cells (10.1%), against a limit of 35%. Placed cells leave out
+taps and SRAMs. The floorplan check measures the share on the placed design.
 
 15. Accuracy
 ============
 
-(The model's error against a double-precision MMSE detector over the
-committed channel set, and the pass figure for 256-QAM hard decisions, are
-given here.)
+The model is compared with a double-precision MMSE detector over a fixed
+channel set. Both detectors take the same quantized H, d and y, so the
+comparison measures the fixed-point arithmetic of sections 3 to 6 alone.
+
+15.1 Channel set
+----------------
+
+The channel set is written by the generator
+``tests/accuracy/fzm_case_generator.sv`` into
+``tests/cases/accuracy_channels.hex`` (a descriptor and four H column words
+for each case), ``accuracy_vectors.hex`` (16 received vectors for each case)
+and ``accuracy_symbols.hex`` (the 256-QAM bits that were sent). The generator
+uses its own random number generator, so every simulator writes the same
+files. ``tests/accuracy/run.sh cases`` regenerates them.
+
+Channel elements are complex Gaussian with an rms of 0.25. The SNR is taken
+per receive antenna with four layers of unit power, so the noise variance is
+0.25 / SNR and d is that variance with 12 fraction bits (102, 10 and 1 at
+10, 20 and 30 dB). A received vector is H s + n for random 256-QAM symbols s,
+rounded and saturated to the vector format, which clips 0.55% of the parts.
+The classes are listed in the next table.
+
+========================  =====  ===================================================
+Class                     Cases  Construction
+========================  =====  ===================================================
+Random                    500    100 at 10 dB, 100 at 20 dB, 300 at 30 dB
+Padded                    120    rank 1, 2 and 3 at 20 and 30 dB, zero columns with
+                                 d = 0x1000, last layers and other positions
+Weak layer                100    one column 20 to 30 dB weaker, 30 dB
+Collinear, no noise       30     two equal, opposite or j-rotated columns, d = 0,
+                                 two with h_1 = h_2 = (1045, 0, 0, 0)
+Collinear, 30 dB          30     as above with noise and d = 1
+========================  =====  ===================================================
+
+15.2 Method
+-----------
+
+The reference computes G = (H^H H + D)^-1 H^H by Gauss-Jordan elimination
+with partial pivoting in double precision and divides each row by the real
+part of its diagonal element of G H. Its symbols are limited to the range of
+x, and its hard decision is the nearest 256-QAM point. The model runs with
+unbias set.
+
+The filter error is the power of the difference between the model's F and
+the reference filter over the power of the reference filter, taken over the
+rows of unpadded layers. The symbol error is formed in the same way from x.
+Both are given over the whole group (mean) and for the worst case. Agreement
+is the fraction of 256-QAM decision bytes that equal the reference's. The
+symbol error rates count decisions that differ from the sent symbol.
+
+15.3 Results
+------------
+
+The next table gives the results of ``tests/accuracy/run.sh``, which also
+runs the model's self-test. Errors are in dB, rates in percent. The
+weak-layer cases are split into the weak layer and the other three layers.
+
+==================  =====  ======  =======  ======  =======  =========  ==========  =========
+Group               Cases  F mean  F worst  x mean  x worst  Agreement  SER double  SER model
+==================  =====  ======  =======  ======  =======  =========  ==========  =========
+Random, 10 dB       100    -55.3   -44.9    -52.3   -41.8    98.92      95.30       95.27
+Random, 20 dB       100    -46.0   -35.8    -42.0   -30.1    96.80      80.17       80.05
+Random, 30 dB       300    -30.7   -17.9    -22.8   0.4      95.07      35.06       35.26
+Padded, rank 1      29     -72.1   -67.3    -75.9   -69.5    100.00     34.48       34.48
+Padded, rank 2      55     -64.3   -56.5    -63.6   -50.4    99.77      28.01       27.84
+Padded, rank 3      36     -60.8   -54.8    -58.1   -50.1    99.60      33.39       33.28
+Weak, other layers  100    -19.8   -8.1     -19.3   -4.5     76.52      23.00       33.94
+Weak, weak layer    100    -1.4    -0.3     6.4     11.8     6.31       98.44       99.19
+Collinear, 30 dB    30     -10.6   -2.2     -9.6    -2.3     57.60      56.30       56.56
+==================  =====  ======  =======  ======  =======  =========  ==========  =========
+
+The implementation loss on the random classes is at most 0.2 percentage
+points of 256-QAM symbol error rate.
+
+Every padded row of F is exactly zero with unbias set and with it clear,
+every padded symbol is zero, and no padded case counts a saturated
+reciprocal. The collinear cases without noise have no reference, because
+H^H H is singular. They count 21 saturated reciprocals of non-zero rows in
+30 cases.
+
+The error grows with the SNR. A smaller d leaves an ill-conditioned channel
+less regularized, so the residual c becomes small against its LSB and the
+rows of G become large against their range. An element of G_k is at most
+1 / (2 sqrt(d)), reached where the residual norm equals sqrt(d), and this
+bound exceeds the range of G for d below 4 LSB.
+
+The 16-bit formats of section 2 have one known weakness. A layer 20 to 30 dB
+weaker than the others saturates its own rows (334 saturated elements of F
+in the weak-layer class). Through the row update the saturated G_k also
+corrupts the other rows, and the symbol error rate of the other layers rises
+from 23% to 34%. The formats are kept because the G buffer word is fixed at
+16-bit I and Q, and the loss on the random classes stays as small as stated
+above. A wider internal format for G, v and c is the remedy if such
+channels matter.
+
+15.4 Pass figure
+----------------
+
+The model passes when at least 95.0% of the 256-QAM hard decisions of the
+random cases at 30 dB equal those of the double-precision detector (the
+model reaches 95.07%, 18254 of 19200), and when every padded row and symbol
+is exactly zero with no saturated reciprocal counted. The bench fails
+otherwise.
