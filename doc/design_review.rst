@@ -73,7 +73,7 @@ runs are named by their ``+test`` argument.
      - serious
      - Two-bit pending count per block, valid only when written with none
        pending, third pending estimate dropped as an error.
-     - bench ``two_estimates``
+     - bench ``reestimate``
    * - R5
      - A modulation written over APB reaches the core at no fixed point, so
        vectors near a slot boundary are sliced with the wrong constellation.
@@ -142,7 +142,7 @@ runs are named by their ``+test`` argument.
        counts its block's written and dropped events down. It reads when its
        own estimate is written, and later writes of that block are held until
        its reads are issued.
-     - bench ``two_estimates``
+     - bench ``reestimate``
    * - S3
      - With a toggle handshake, a core reset alone restores the modulation or
        loses it depending on the number of earlier writes, and an APB reset
