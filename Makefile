@@ -1,0 +1,189 @@
+# ==============================================================================
+# Makefile : fuzhou_mmse synthesis, layout and checks
+# ==============================================================================
+
+DESIGN  := fuzhou_mmse
+LANES   ?= 3
+THREADS ?= 8
+BUILD   := build/$(DESIGN)
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+PYTHON  ?= python3
+
+# Sign-off holds every view of the layout in memory at once, so it gets
+# fewer cores than the flow
+SIGNOFF_CORES ?= 4
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+export BUILD_DIR    := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: all ci synth floorplan pdn scan_swap place scan_stitch place_repair \
+        cts route eco gds picture signoff \
+        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed function clean
+.DELETE_ON_ERROR:
+
+all: place_repair
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/synth.v: $(RTL) constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/synth.start
+	$(call synthesize,$(BUILD)/synth,$(DESIGN),$(LANES),constraints/func.sdc,$(RTL))
+	@echo "synth $$(( $$(date +%s) - $$(cat $(BUILD)/logs/synth.start) )) s" | tee -a $(BUILD)/logs/times.txt
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the checkpoint of the one before
+STAGES := floorplan pdn scan_swap place scan_stitch place_repair cts route
+
+previous_floorplan    := $(BUILD)/synth/synth.v constraints/func.sdc
+previous_pdn          := $(BUILD)/floorplan/floorplan.odb
+previous_scan_swap    := $(BUILD)/pdn/pdn.odb
+previous_place        := $(BUILD)/scan_swap/scan_swap.odb
+previous_scan_stitch  := $(BUILD)/place/place.odb
+previous_place_repair := $(BUILD)/scan_stitch/scan_stitch.odb
+previous_cts          := $(BUILD)/place_repair/place_repair.odb constraints/flow.sdc
+previous_route        := $(BUILD)/cts/cts.odb
+
+define stage_rule
+$(1): $(BUILD)/$(1)/$(1).odb
+
+$(BUILD)/$(1)/$(1).odb: $(previous_$(1)) flow/$(1).tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/$(1).start
+	$$(call layout,flow/$(1).tcl,$(BUILD)/logs/$(1).log)
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# ------------------------------------------------------------------------------
+# ECO and final views
+# ------------------------------------------------------------------------------
+
+# The ECO stage writes the final database, DEF and netlist
+FINAL := $(BUILD)/final/final
+
+eco: $(FINAL).odb
+
+$(FINAL).odb: $(BUILD)/route/route.odb flow/eco.tcl flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/eco.start
+	$(call layout,flow/eco.tcl,$(BUILD)/logs/eco.log)
+	@echo "eco $$(( $$(date +%s) - $$(cat $(BUILD)/logs/eco.start) )) s" | tee -a $(BUILD)/logs/times.txt
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	@date +%s > $(BUILD)/logs/gds.start
+	$(PYTHON) flow/gds.py --def $(FINAL).def --top $(DESIGN) --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/logs/gds.log
+	@echo "gds $$(( $$(date +%s) - $$(cat $(BUILD)/logs/gds.start) )) s" | tee -a $(BUILD)/logs/times.txt
+
+picture: doc/layout.png
+
+doc/layout.png: $(FINAL).odb scripts/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+PLACED := $(BUILD)/place_repair/place_repair
+
+equivalence: $(PLACED).odb
+	$(call prove_equal,$$(readlink -f $(BUILD))/equivalence,$(PLACED).v,$(BUILD)/synth/stages,$(RTL))
+
+early: $(PLACED).odb
+	$(SIGNOFF) --early $(PLACED).def
+
+check_floorplan: $(PLACED).odb
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
+	@grep "^floorplan:" $(BUILD)/logs/check_floorplan.log
+
+check_stages: $(PLACED).odb
+	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages.log)
+	@grep "^stage" $(BUILD)/logs/check_stages.log
+
+check_stages_synth: export CHECK_DESIGN := synth
+check_stages_synth: $(BUILD)/synth/synth.v
+	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_synth.log)
+	@grep "^stage" $(BUILD)/logs/check_stages_synth.log
+
+check_stages_routed: export CHECK_DESIGN := final
+check_stages_routed: $(FINAL).odb
+	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
+	@grep "^stage" $(BUILD)/logs/check_stages_routed.log
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+# The whole flow again from synthesis, then every check of sign-off
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds
+	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check_stages_routed check_scan check_reset_x check_reset_x_netlist
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := function check_reset_x place_repair equivalence early check_floorplan check_scan
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
+
+clean:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Simulation checks
+# ------------------------------------------------------------------------------
+
+# The routed netlist once the ECO stage has written it, else the placed one
+CHECKS        := build/checks
+CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL).v) $(PLACED).v)
+CELL_MODELS   := $(addprefix $(CHECKS)/cells/,primitives.v cells_R.v cells_L.v cells_SL.v)
+GATE_MODELS   := $(CELL_MODELS) tb/models/fakeram_256x128.sv
+
+.PHONY: check_scan check_reset_x check_reset_x_netlist
+
+$(CELL_MODELS) &: tests/cell_models.sh
+	tests/cell_models.sh $(CHECKS)/cells
+
+check_scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	tclsh tests/scan/scan_chains.tcl $(CHECK_NETLIST) $(CHECKS)/scan
+	$(call simulate,$(CHECKS)/scan,fzm_scan_tb,$(GATE_MODELS) $(CHECK_NETLIST) tests/scan/fzm_scan_tb.sv,+chains=$(CHECKS)/scan/chains.txt)
+	@grep "^scan:" $(CHECKS)/scan/sim.log
+	@grep -q "^scan: pass" $(CHECKS)/scan/sim.log
+
+check_reset_x:
+	$(call simulate,$(CHECKS)/reset_x,fzm_reset_x_tb,$(RTL) tb/models/*.sv tests/reset_x/fzm_reset_x_tb.sv,)
+	@grep "^reset_x:" $(CHECKS)/reset_x/sim.log
+	@grep -q "^reset_x: pass" $(CHECKS)/reset_x/sim.log
+
+check_reset_x_netlist: $(CELL_MODELS)
+	$(call simulate,$(CHECKS)/reset_x_netlist,fzm_reset_x_tb,$(GATE_MODELS) $(CHECK_NETLIST) tests/reset_x/fzm_reset_x_tb.sv,)
+	@grep "^reset_x:" $(CHECKS)/reset_x_netlist/sim.log
+	@grep -q "^reset_x: pass" $(CHECKS)/reset_x_netlist/sim.log

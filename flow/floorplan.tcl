@@ -1,0 +1,121 @@
+# ==============================================================================
+# floorplan.tcl : outline, SRAM row, pins and taps
+# ==============================================================================
+
+source flow/settings.tcl
+
+read_libraries
+read_verilog $build_dir/synth/synth.v
+link_design $design_top
+read_sdc $func_sdc
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+set die_right   [expr {$core_right + $core_margin}]
+set die_top     [expr {$core_top + $core_margin}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_right $die_top] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# SRAM row
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set h_rams {}
+set g_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $ram_master} continue
+  set name [$inst getName]
+  if {[string match $h_ram_pattern $name]} {
+    lappend h_rams $name
+  } elseif {[string match $g_ram_pattern $name]} {
+    lappend g_rams $name
+  } else {
+    error "SRAM $name belongs to neither buffer"
+  }
+}
+if {[llength $h_rams] != 5 || [llength $g_rams] != 5} {
+  error "expected five SRAMs in each buffer, found [llength $h_rams] and [llength $g_rams]"
+}
+set rams [concat [lsort -dictionary $h_rams] [lsort -dictionary $g_rams]]
+
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set ram_cell   [[ord::get_db] findMaster $ram_master]
+set ram_width  [expr {double([$ram_cell getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_cell getHeight]) / $dbu}]
+
+# Pairs sit back to back, and the width left over is split between the west
+# and east ends.
+set pair_width [expr {2 * $ram_width + $ram_channel}]
+set end_space  [expr {($core_width - 5 * $pair_width) / 2}]
+set end_space  [expr {floor($end_space / $site_width) * $site_width}]
+
+# The LEF puts every pin on the west edge, with the read data at the bottom.
+# The west SRAM of a pair turns by R180 and the east one flips by MX, so that
+# both pin edges face the channel and the read data face the logic band.
+set channels {}
+for {set pair 0} {$pair < 5} {incr pair} {
+  set x [expr {$core_left + $end_space + $pair * $pair_width}]
+  place_macro -macro_name [lindex $rams [expr {2 * $pair}]] \
+    -location [list $x $core_bottom] -orientation R180 -exact
+  set channel_left  [expr {$x + $ram_width}]
+  set channel_right [expr {$channel_left + $ram_channel}]
+  place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] \
+    -location [list $channel_right $core_bottom] -orientation MX -exact
+  lappend channels [list $channel_left $channel_right]
+}
+
+foreach name $rams {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+# The channels keep their rows, so that repair, clock and hold buffers can
+# stand beside the SRAM pins at the far end of the channel. Each channel row
+# is shorter than 14 um and takes its taps as end caps.
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
+
+# A soft blockage keeps the global placer's logic out of the channels
+set ram_top [expr {$core_bottom + $ram_height + $ram_halo_y}]
+foreach channel $channels {
+  create_blockage -soft -region [list [lindex $channel 0] $core_bottom [lindex $channel 1] $ram_top]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set west_pins [get_ports $west_ports]
+set east_pins [get_ports $east_ports]
+set north_pins {}
+foreach port [get_ports *] {
+  if {$port ni $west_pins && $port ni $east_pins} {
+    lappend north_pins $port
+  }
+}
+
+# Side pins stay above the SRAM row, beside the logic band that reads them
+set band_bottom [format %.3f $ram_top]
+set band_top    [format %.3f $core_top]
+set_io_pin_constraint -pin_names $west_pins  -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $east_pins  -region right:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2
+
+save_checkpoint floorplan

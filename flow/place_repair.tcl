@@ -1,0 +1,70 @@
+# ==============================================================================
+# place_repair.tcl : port buffers, design and timing repair, legal placement
+# ==============================================================================
+
+source flow/settings.tcl
+load_checkpoint scan_stitch
+
+set_routing_layers -signal $routing_layers
+set report_dir $build_dir/place_repair
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+
+estimate_parasitics -placement
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are on no net"
+}
+
+# Every endpoint must be timed: a gap in the constraints stops the flow here
+estimate_parasitics -placement
+check_setup -verbose > $report_dir/check_setup.txt
+if {[file size $report_dir/check_setup.txt] > 0} {
+  error "constraints leave gaps, see $report_dir/check_setup.txt"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1 >  $report_dir/timing.txt
+report_tns -max -digits 1         >> $report_dir/timing.txt
+report_design_area                >> $report_dir/timing.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/paths.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/electrical.txt
+
+save_checkpoint place_repair
+write_def     $report_dir/place_repair.def
+write_verilog $report_dir/place_repair.v

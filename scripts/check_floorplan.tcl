@@ -1,0 +1,335 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+
+source flow/settings.tcl
+load_checkpoint place_repair
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set checks 0
+set faults 0
+
+proc check {passed text} {
+  incr ::checks
+  if {$passed} {
+    puts "floorplan: pass  $text"
+  } else {
+    puts "floorplan: FAIL  $text"
+    incr ::faults
+  }
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc overlaps {box left bottom right top} {
+  expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}
+}
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check [expr {$aspect >= 1.485 && $aspect <= 1.515}] \
+  [format "die %.2f x %.2f um, aspect %.3f (1.485 to 1.515)" [um [$die dx]] [um [$die dy]] $aspect]
+
+set cell_area 0.0
+set slvt  0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $cell_area / $core_area}]
+
+# The clock tree and hold buffers still need room, so the placed figure must
+# stay at or below 56%. Below 50% the core was sized too large.
+check [expr {$utilization >= 50 && $utilization <= 56}] \
+  [format "placed utilization %.1f%% of %.0f um2 (50 to 56)" $utilization $core_area]
+
+set share [expr {100.0 * $slvt / $cells}]
+check [expr {$share <= 35}] [format "SLVT %d of %d cells, %.1f%% (at most 35)" $slvt $cells $share]
+
+# ------------------------------------------------------------------------------
+# SRAM row
+# ------------------------------------------------------------------------------
+
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $ram_master} {
+    lappend rams [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set rams [lsort -integer -index 0 $rams]
+check [expr {[llength $rams] == 10}] "[llength $rams] SRAMs in the row (10)"
+
+# Pairs alternate R180 and MX, so both pin edges face the channel between them
+set index 0
+set previous_right [$core xMin]
+set channels {}
+set row_faults {}
+foreach entry $rams {
+  set inst   [lindex $entry 1]
+  set name   [$inst getName]
+  set box    [$inst getBBox]
+  set wanted [expr {$index % 2 ? "MX" : "R180"}]
+  set buffer [expr {$index < 5 ? $h_ram_pattern : $g_ram_pattern}]
+
+  if {[$inst getOrient] ne $wanted} {
+    lappend row_faults "$name turned [$inst getOrient]"
+  }
+  if {![string match $buffer $name]} {
+    lappend row_faults "$name in the wrong half"
+  }
+  if {[$box yMin] != [$core yMin]} {
+    lappend row_faults "$name off the south edge"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend row_faults "$name not fixed"
+  }
+  if {[$box xMin] < $previous_right || [$box xMax] > [$core xMax]} {
+    lappend row_faults "$name overlaps or leaves the core"
+  }
+  if {$index % 2} {
+    set gap [um [expr {[$box xMin] - $previous_right}]]
+    if {$gap < 8 || $gap > 12} {
+      lappend row_faults [format "channel of %.2f um before %s" $gap $name]
+    }
+    lappend channels [list $previous_right [$box xMin] [$box yMax]]
+  }
+  set previous_right [$box xMax]
+  incr index
+}
+check [expr {[llength $row_faults] == 0}] \
+  "SRAMs flush south in pairs (R180, MX) with 8 to 12 um channels, H west and G east [lrange $row_faults 0 3]"
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# Channels are narrower than 14 um, so each keeps a soft blockage against the
+# global placer and each of its row pieces holds a tap.
+set blocked 0
+foreach channel $channels {
+  lassign $channel left right top
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $left && [$box xMax] >= $right && [$box yMax] >= $top} {
+      incr blocked
+      break
+    }
+  }
+}
+check [expr {$blocked == [llength $channels]}] "$blocked of [llength $channels] channels under a soft blockage"
+
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set row_pieces 0
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel left right top
+    if {![overlaps $box $left [$core yMin] $right $top]} continue
+    incr row_pieces
+    set tapped 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+      foreach span [dict get $taps_by_row [$box yMin]] {
+        if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+          set tapped 1
+          break
+        }
+      }
+    }
+    if {!$tapped} {
+      incr untapped
+    }
+  }
+}
+check [expr {$untapped == 0}] "$untapped of $row_pieces row pieces in the channels without a tap"
+
+set on_rams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach entry $rams {
+    set ram [[lindex $entry 1] getBBox]
+    if {[overlaps $box [expr {[$ram xMin] - $ram_halo_x * $dbu}] [$ram yMin] \
+          [expr {[$ram xMax] + $ram_halo_x * $dbu}] [expr {[$ram yMax] + $ram_halo_y * $dbu}]]} {
+      incr on_rams
+    }
+  }
+}
+check [expr {$on_rams == 0}] "$on_rams cells on an SRAM or its halo"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set misplaced {}
+set layers {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set wanted top
+  foreach pattern $west_ports {
+    if {[string match $pattern $name]} {
+      set wanted left
+    }
+  }
+  foreach pattern $east_ports {
+    if {[string match $pattern $name]} {
+      set wanted right
+    }
+  }
+  set box [$port getBBox]
+  switch $wanted {
+    left    { set placed [expr {[$box xMin] == [$die xMin]}] }
+    right   { set placed [expr {[$box xMax] == [$die xMax]}] }
+    default { set placed [expr {[$box yMax] == [$die yMax]}] }
+  }
+  if {!$placed} {
+    lappend misplaced $name
+  }
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+}
+check [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set signal_layers [dict keys $layers]
+check [expr {[llength [lsearch -all -inline -regexp $signal_layers {^M[89]$}]] == 0}] "signal pins on [lsort $signal_layers] (M1 to M7)"
+check [regexp {^M[1-7]-M[1-7]$} $routing_layers] "signal routing on $routing_layers (within M1 to M7)"
+
+set supply_pins {}
+foreach net {VDD VSS} {
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach shape [$pin getBoxes] {
+        lappend supply_pins $net:[[$shape getTechLayer] getName]
+      }
+    }
+  }
+}
+check [expr {"VDD:M9" in $supply_pins && "VSS:M9" in $supply_pins && [lsearch -not $supply_pins *:M9] < 0}] \
+  "supply pins on M9 only"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set apb_flops {}
+foreach cell [all_registers -clock pclk -edge_triggered -cells] {
+  lappend apb_flops [[$block findInst [get_full_name $cell]] getName]
+}
+
+# Repair may put buffers and inverter pairs into a chain, so each step
+# follows them to the one SI pin or scan port that it reaches.
+proc chain_step {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[chain_step [$out getNet]]
+        }
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend found port:[$port getName]
+    }
+  }
+  return $found
+}
+
+set chained {}
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set step  [chain_step [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set flops {}
+  while {[llength $step] == 1 && ![string match port:* [lindex $step 0]]} {
+    set inst [lindex $step 0]
+    lappend flops [$inst getName]
+    set step [chain_step [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $step] != 1 || [lindex $step 0] ne "port:scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at [llength $step] places, not at scan_out\[$chain\]"
+  }
+  set apb_count 0
+  foreach name $flops {
+    if {$name in $apb_flops} {
+      incr apb_count
+    }
+  }
+  if {$chain == $scan_apb_chain && $apb_count != [llength $flops]} {
+    lappend chain_faults "chain $chain mixes clk into the pclk chain"
+  }
+  if {$chain != $scan_apb_chain && $apb_count} {
+    lappend chain_faults "chain $chain mixes pclk into a clk chain"
+  }
+  set position 0
+  foreach name $flops {
+    incr position
+    set base [string map {stage1 stage2} [lindex [split $name $] 0]]
+    if {[string match $sync_first_stage $name] && [lindex [split [lindex $flops $position] $] 0] ne $base} {
+      lappend chain_faults "synchronizer stage $name is not followed by its second stage"
+    }
+  }
+  lappend chained {*}$flops
+  lappend lengths [llength $flops]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+check [expr {[llength $chain_faults] == 0}] "chains whole and single-clocked [lrange $chain_faults 0 2]"
+check [expr {[llength $lengths] == 16 && [llength $chained] == $scan_flops && [llength [lsort -unique $chained]] == $scan_flops}] \
+  "[llength $lengths] chains hold [llength $chained] of $scan_flops scan flip-flops, lengths $lengths"
+
+set enable_loads {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  lappend enable_loads [[$iterm getInst] getMaster]
+}
+check [expr {[llength $enable_loads] == 1 && [[lindex $enable_loads 0] getName] eq $scan_enable_buffer}] \
+  "scan_en drives the root of its buffer tree"
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+puts "floorplan: [expr {$checks - $faults}] passed, $faults failed"
+if {$faults} {
+  error "floorplan check failed"
+}
