@@ -22,7 +22,7 @@ export FLOW_THREADS := $(THREADS)
 
 .PHONY: all ci synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
-        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed function clean
+        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed check_floorplan_routed function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -123,6 +123,11 @@ check_stages_synth: $(BUILD)/synth/synth.v
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_synth.log)
 	@grep "^stage" $(BUILD)/logs/check_stages_synth.log
 
+check_floorplan_routed: export CHECK_DESIGN := final
+check_floorplan_routed: $(FINAL).odb
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan_routed.log)
+	@grep "^floorplan:" $(BUILD)/logs/check_floorplan_routed.log
+
 check_stages_routed: export CHECK_DESIGN := final
 check_stages_routed: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
@@ -136,7 +141,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check_stages_routed check_scan check_reset_x check_reset_x_netlist
+	$(MAKE) --no-print-directory check_floorplan_routed check_stages_routed check_scan check_reset_x check_reset_x_netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -3,7 +3,10 @@
 # ==============================================================================
 
 source flow/settings.tcl
-load_checkpoint place_repair
+
+# The placed design, or the routed one
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "place_repair"}]
+load_checkpoint $design
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -43,6 +46,7 @@ set slvt  0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock] || [$master getName] eq $tap_cell} continue
   incr cells
@@ -54,9 +58,18 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $cell_area / $core_area}]
 
 # The clock tree and hold buffers still need room, so the placed figure must
-# stay at or below 56%. Below 50% the core was sized too large.
-check [expr {$utilization >= 50 && $utilization <= 56}] \
-  [format "placed utilization %.1f%% of %.0f um2 (50 to 56)" $utilization $core_area]
+# stay at or below 56%. Below 50% the core was sized too large. The routed
+# design holds the target of 56% within one point.
+if {$design eq "final"} {
+  check [expr {$utilization >= 55 && $utilization <= 57}] \
+    [format "routed utilization %.1f%% of %.0f um2 (55 to 57)" $utilization $core_area]
+} else {
+  check [expr {$utilization >= 50 && $utilization <= 56}] \
+    [format "placed utilization %.1f%% of %.0f um2 (50 to 56)" $utilization $core_area]
+}
+
+# The plan's size of about 50,000 placed cells, taps and fill aside
+check [expr {$cells >= 40000 && $cells <= 60000}] [format "%d placed cells (40,000 to 60,000)" $cells]
 
 set share [expr {100.0 * $slvt / $cells}]
 check [expr {$share <= 35}] [format "SLVT %d of %d cells, %.1f%% (at most 35)" $slvt $cells $share]
@@ -322,7 +335,8 @@ set enable_loads {}
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   lappend enable_loads [[$iterm getInst] getMaster]
 }
-check [expr {[llength $enable_loads] == 1 && [[lindex $enable_loads 0] getName] eq $scan_enable_buffer}] \
+# Repair may resize the root, so any buffer serves
+check [expr {[llength $enable_loads] == 1 && [string match BUF* [[lindex $enable_loads 0] getName]]}] \
   "scan_en drives the root of its buffer tree"
 
 # ------------------------------------------------------------------------------
