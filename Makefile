@@ -99,6 +99,51 @@ doc/layout.png: $(FINAL).odb scripts/picture.tcl
 	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Abstract, timing models, netlist, parasitics, constraints and GDS of the
+# routed macro. Each corner's model is written in a session of its own.
+VIEWS_DIR  ?= $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .gds) \
+              $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc views.sdc)
+VIEW_DEPS  := $(FINAL).odb flow/views.tcl flow/settings.tcl constraints/views.sdc constraints/func.sdc
+
+.PHONY: views check_views
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(VIEW_DEPS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ss.log)
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_DEPS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ff.log)
+
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN)%: $(FINAL).odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL)$* $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Flat timing of the routed netlist against the models, at each corner
+check_views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)/check
+	CHECK_CORNER=ss CHECK_SIDE=flat VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/flat_ss.log)
+	CHECK_CORNER=ss CHECK_SIDE=model VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/model_ss.log)
+	CHECK_CORNER=ff CHECK_SIDE=flat VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/flat_ff.log)
+	CHECK_CORNER=ff CHECK_SIDE=model VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/model_ff.log)
+	@grep -h "^views:" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
+	@! grep -q "^views: FAIL" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -139,9 +184,9 @@ function:
 # The whole flow again from synthesis, then every check of sign-off
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check_floorplan_routed check_stages_routed check_scan check_reset_x check_reset_x_netlist
+	$(MAKE) --no-print-directory check_floorplan_routed check_stages_routed check_views check_scan check_reset_x check_reset_x_netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration

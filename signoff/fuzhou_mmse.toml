@@ -46,6 +46,18 @@ from   = ["u_apb_regs.message", "u_apb_regs.status_data"]
 reason = "held data, loaded by the receiving side only on its synchronized request"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/fuzhou_mmse.lef"
+built     = "build/fuzhou_mmse/views/fuzhou_mmse.lef"
+
+[[rebuilt]]
+committed = "views/fuzhou_mmse_*.lib"
+built     = "build/fuzhou_mmse/views/fuzhou_mmse_*.lib"
+
+# ------------------------------------------------------------------------------
 # Scan and structure
 # ------------------------------------------------------------------------------
 

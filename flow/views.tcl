@@ -1,0 +1,99 @@
+# ==============================================================================
+# views.tcl : abstract and timing views of the routed macro
+# ==============================================================================
+
+source flow/settings.tcl
+set clock_tree_built 1
+
+set corner    $::env(VIEWS_CORNER)
+set views_dir $::env(VIEWS_DIR)
+set final     $build_dir/final/final
+file mkdir $views_dir
+
+# The writers' first line is a comment that names the program that wrote
+# the file. It is replaced by one that says how the view was made.
+proc stamp {file origin} {
+  set channel [open $file]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+
+  if {[regexp {^(/\*|#)} [lindex $lines 0]]} {
+    set lines [lreplace $lines 0 0 $origin]
+  } else {
+    set lines [linsert $lines 0 $origin]
+  }
+
+  set channel [open $file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Design at one corner
+# ------------------------------------------------------------------------------
+
+# Each corner has a session of its own. With both corners loaded, the fast
+# model took the slow corner's minimum period and some of its setup arcs.
+define_corners $corner
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
+  read_liberty -corner $corner $lib
+}
+
+read_db   $final.odb
+read_spef $final.spef
+read_sdc  constraints/views.sdc
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+set liberty $views_dir/${design_top}_$corner.lib
+write_timing_model -corner $corner -library_name ${design_top}_$corner $liberty
+stamp $liberty "/* [file tail $liberty] : made by make views from the routed layout\
+  and constraints/views.sdc at $corner */"
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# The abstract is the same at every corner and is written once
+if {$corner ne "ss"} {
+  exit
+}
+
+# Every layer that the layout uses is blocked over the whole die, except M9.
+# The M9 straps are the supply pins and M9 holds nothing else, so its
+# obstruction is left out, or the top level's straps over the pins would
+# count as shorts.
+set abstract $views_dir/$design_top.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+set channel [open $abstract]
+set lines [split [read -nonewline $channel] "\n"]
+close $channel
+
+set kept {}
+set obstruction 0
+set skipping 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set obstruction 1
+  } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+    set obstruction 0
+    set skipping 0
+  } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skipping [expr {$layer eq "M9"}]
+  }
+  if {!$skipping} {
+    lappend kept $line
+  }
+}
+
+set channel [open $abstract w]
+puts $channel [join $kept "\n"]
+close $channel
+stamp $abstract "# [file tail $abstract] : made by make views from the routed layout"
