@@ -235,8 +235,10 @@ core sends new ones.
 -------------
 
 While ``presetn`` is 0, ``pready`` is 0 and no access completes. The APB
-reset sets CONTROL, MODULATION and the APB side's copy of the core's status
-to their reset values. After ``presetn`` rises, the APB side sends its
+reset acts when ``presetn`` is sampled low at two consecutive edges of
+``pclk``, so a single low sample resets nothing, although ``pready`` is 0 in
+the cycle that follows it. The APB reset sets CONTROL, MODULATION and the APB
+side's copy of the core's status to their reset values. After ``presetn`` rises, the APB side sends its
 configuration to the core, so that the core then runs with ``enable`` 0:
 both links stop accepting at the next transfer boundary, and estimates and
 vectors already accepted complete. The core's per-block state, counters and

@@ -56,6 +56,21 @@ write_timing_model -corner $corner -library_name ${design_top}_$corner $liberty
 stamp $liberty "/* [file tail $liberty] : made by make views from the routed layout\
   and constraints/views.sdc at $corner */"
 
+# The model's area is the sum of its cells, so it is set to the die's, which
+# the top level's placement and area reports need
+set die       [[ord::get_db_block] getDieArea]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_area  [format %.3f [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]]
+set channel   [open $liberty]
+set text      [read $channel]
+close $channel
+if {[regsub -all {(\n\s*area : )[0-9.]+;} $text "\\1$die_area;" text] != 1} {
+  error "views: the model of $corner has no single area line"
+}
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
+
 # ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------

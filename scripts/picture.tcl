@@ -11,9 +11,14 @@ foreach vt {L SL R} {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# Fill and the supply mesh would hide the cells and the signal wires
+# Fill, the supply mesh and the local routing on M1 to M4 would hide the
+# plan, so the picture shows the macros, the pins and the M5 to M7 wires
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
   $::env(PICTURE_FILE)
