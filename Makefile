@@ -179,7 +179,7 @@ check_stages_routed: $(FINAL).odb
 	@grep "^stage" $(BUILD)/logs/check_stages_routed.log
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # The whole flow again from synthesis, then every check of sign-off
 signoff:

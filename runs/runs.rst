@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   runs.rst : table of the layout runs of fuzhou_mmse
+   ===========================================================================
+
+=====================
+Fuzhou-MMSE run table
+=====================
+
+The table lists every run that decided something, with the stage it
+reached. Slacks are in ps at the slow corner for setup and at the fast
+corner for hold, from the flow's own timing unless the run went through
+sign-off. Area is the standard-cell area in um2, taps and SRAMs aside, and
+utilization counts cells, taps and SRAMs over the core.
+
+===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
+Run  Change                          Stage      WNS     TNS      Hold  Overflow  DRC  Area   Util    Cells
+===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
+1a   LANES = 2, channels blocked     placement  -915.2  -36,149  n/a   n/a       n/a  6,430  54.4%   42,031
+1b   LANES = 2, channel rows kept    placement  +36.8   0        n/a   n/a       n/a  6,430  54.4%   42,031
+1c   LANES = 3                       placement  +28.7   0        n/a   n/a       n/a  7,571  54.4%   50,738
+1d   LANES = 4                       placement  +52.6   0        n/a   n/a       n/a  8,659  54.1%   60,653
+2    LANES = 3, first routed design  sign-off   +46.5   0        +8.8  0         147  n/a    55.45%  56,018
+3    grid stacks of four cut rows    sign-off   +37.3   0        +7.1  0         0    7,894  55.18%  54,775
+===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
+
+Each run has a record of its own in this folder, titled by its number. The
+DRC count is that of sign-off's deck on the windows that it checks, beyond
+the rules that stock blocks break too.
