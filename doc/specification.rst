@@ -864,7 +864,7 @@ A2     Row address       ``u_apply.port_block*``    ``u_g_buffer.g_bank*``,    c
                                                     ``u_apply.rd_bank*``       address, choice of read or write address
 A3     Row fetch         ``u_g_buffer.g_bank*``     ``u_apply.lane_filter*``,  read access, channel wire, bank select, sum   650 - 800
                                                     ``u_apply.spare_filter*``  a + b, element select
-A4     Operand recoding  ``u_apply.port_data*``     ``u_apply.operand*``       crossing the die, d - c and c + d, radix-4    600 - 750
+A4     Operand recoding  ``u_apply.port_data*``     ``u_apply.operand*``       crossing the die, d - c and c + d, radix-4    600 - 800
                                                                                recoding of c, d - c and c + d
 A5     Multiply          ``u_apply.lane_filter*``,  ``u_apply.first_half*``,   digit select of the half, partial products,   700 - 850
                          ``u_apply.operand*``       ``u_apply.second_half*``   adder tree and carry network of three
@@ -874,8 +874,10 @@ A6     Sum and slice     ``u_apply.first_half*``,   ``u_apply.g_layer*``,      e
                                                     ``u_apply.skid_data*``     select
 =====  ================  =========================  =========================  ============================================  =========
 
-The SRAM address and chip enable are driven straight from A2 and from the
-registered read bank, so the SRAM input latch ends that stage. The spare
+Stages A2 and A4 both start at the port register at the west edge and
+cross the die, so they share the window of 600 to 800 ps. The SRAM address
+and chip enable are driven straight from A2 and from the registered read
+bank, so the SRAM input latch ends that stage. The spare
 register feeds the lane register in the second cycle of a row, and the layer
 words and the skid register feed the output register. These paths are short,
 but their end registers also take the long paths of A3 and A6, which set the

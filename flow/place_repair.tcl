@@ -19,7 +19,7 @@ buffer_ports
 repair_design
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement
 optimize_mirroring

@@ -171,6 +171,12 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 
 set routing_layers M2-M7
+
+# Placement repair keeps 80 ps of setup in hand, so that every datapath stage
+# lies inside its window of the stage table before the clock tree and the
+# hold buffers take their share. Without it the multiply, sum and reciprocal
+# stages sat at 860 to 900 ps.
+set place_setup_margin 80
 set place_density  0.60
 
 # ------------------------------------------------------------------------------
