@@ -623,6 +623,23 @@ module fzm_tb;
     #(period_ns * 0.25);
   endtask
 
+  // eq_ready is 1 at exactly one edge. The task works a tenth of a period
+  // after each edge, where cycle is up to date and the sources have not yet
+  // driven.
+  task automatic take_at(input longint take_edge);
+    #(period_ns * 0.1);
+    if (cycle >= take_edge)
+      fail($sformatf("take planned for edge %0d, which has passed", take_edge));
+    while (cycle < take_edge - 1) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end
+    eq_force = 1;
+    @(posedge clk);
+    #(period_ns * 0.1);
+    eq_force = 0;
+  endtask
+
   function automatic bit sources_empty();
     return h_queue.size() == 0 && rx_queue.size() == 0 && h_valid !== 1'b1 && rx_valid !== 1'b1;
   endfunction
@@ -1052,6 +1069,41 @@ module fzm_tb;
       end
     end
     wait_outputs();
+
+    // Takes next to the load of the following word
+    void'(push_estimate(1, make_channel(1, 4, 0)));
+    void'(push_block_vector(1));
+    wait_idle();
+    rx_percent = 100;
+    for (int first_offset = -2; first_offset <= 6; first_offset++)
+      for (int second_offset = -2; second_offset <= 2; second_offset++)
+        output_buffer_trial(1, first_offset, second_offset);
+    eq_force = -1;
+  endtask
+
+  // Three vectors with eq_ready held at 0 but for two edges. The first word is
+  // taken at an offset from the edge that loads the second word into the
+  // output buffer, and the second word at an offset from the load of the
+  // third. Offset 0 takes a word in the cycle in which the next one arrives.
+  task automatic output_buffer_trial(input int block, input int first_offset, input int second_offset);
+    longint serial[3];
+    longint first_take;
+    longint second_take;
+    eq_force = 0;
+    for (int i = 0; i < 3; i++)
+      serial[i] = push_block_vector(block);
+    wait_serial_rx(serial[1]);
+    first_take = rx_accept_cycle[serial[1]] + apply_latency_reg - 1 + first_offset;
+    take_at(first_take);
+    wait_serial_rx(serial[2]);
+    second_take = rx_accept_cycle[serial[2]] + apply_latency_reg - 1 + second_offset;
+    take_at(second_take);
+    eq_force = 1;
+    wait_serial_eq(serial[2]);
+    eq_force = 0;
+    if (eq_take_cycle[serial[0]] != first_take || eq_take_cycle[serial[1]] != second_take)
+      fail($sformatf("output buffer trial %0d %0d: words taken at %0d and %0d, planned %0d and %0d", first_offset,
+                     second_offset, eq_take_cycle[serial[0]], eq_take_cycle[serial[1]], first_take, second_take));
   endtask
 
   // ==========================================================================
@@ -1127,6 +1179,35 @@ module fzm_tb;
       fail("no collinear case with a saturated reciprocal found");
   endtask
 
+  // The same on one antenna, for every pair of layers and every antenna, so
+  // that the only non-zero part of the row sits at each place in the sums
+  task automatic push_one_antenna(input int first_block, input bit gain_only);
+    column_set_t column;
+    logic [127:0] row[4];
+    int sat_plain;
+    int sat_unbias;
+    int block;
+    bit found;
+    block = first_block;
+    for (int base = 0; base < 4; base++)
+      for (int copy = base + 1; copy < 4; copy++)
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          found = 0;
+          for (int attempt = 0; attempt < 3000 && !found; attempt++) begin
+            column = make_one_antenna(block, base, copy, antenna, attempt % 3);
+            filter_words(column, 1'b0, row, sat_plain);
+            filter_words(column, 1'b1, row, sat_unbias);
+            found = gain_only ? (sat_unbias > 0 && sat_plain == 0) : (sat_plain > 0);
+          end
+          if (!found)
+            fail($sformatf("no saturated %s on antenna %0d for layers %0d and %0d", gain_only ? "gain" : "divisor",
+                           antenna, base, copy));
+          void'(push_estimate(block, column));
+          void'(push_block_vector(block));
+          block++;
+        end
+  endtask
+
   // h0 = (45, 0, 0, 0) and d0 = 2046 give the divisor 2^17 - 1, whose mantissa
   // rounds up to 2^16 and is renormalized
   function automatic column_set_t mantissa_carry_channel(input int block);
@@ -1148,6 +1229,7 @@ module fzm_tb;
     repeat (2)
       void'(push_block_vector(40));
     push_collinear(0, 4, 1'b0, 1'b0);
+    push_one_antenna(60, 1'b0);
     check_status("collinear, recursion");
     if (reference.count_recip_sat == 0 || !reference.errors[ERR_RECIP_SAT])
       fail("collinear blocks gave no saturated reciprocal");
@@ -1156,6 +1238,7 @@ module fzm_tb;
 
     configure(1'b1, 1'b1, MOD_QAM64);
     push_collinear(20, 4, 1'b1, 1'b1);
+    push_one_antenna(100, 1'b1);
     check_status("collinear, gains");
     if (reference.count_recip_sat == 0)
       fail("collinear blocks gave no saturated gain reciprocal");
@@ -1319,6 +1402,63 @@ module fzm_tb;
     wait_idle();
     for (int b = 0; b < 80; b++)
       void'(push_block_vector(b));
+    wait_outputs();
+
+    // Symbols at and around every threshold
+    for (int modulation = MOD_QPSK; modulation <= MOD_QAM256; modulation++)
+      threshold_sweep(200 + modulation, modulation);
+  endtask
+
+  // Every part value from T - 8 to T + 8 and from -T - 8 to -T + 8 for each
+  // threshold T of the modulation, and around zero, on I and on Q parts in turn
+  // over the four layers
+  task automatic threshold_sweep(input int block, input int modulation);
+    column_set_t column;
+    logic [127:0] row[4];
+    logic [95:0] vector[$];
+    logic [95:0] aimed;
+    logic [159:0] word;
+    int target[$];
+    int sat_count;
+    int layer;
+    bit quadrature;
+    longint first;
+
+    configure(1'b1, 1'b1, modulation);
+    for (int offset = -2; offset <= 2; offset++)
+      target.push_back(offset);
+    for (int j = 1; j <= threshold_count(2'(modulation)); j++)
+      for (int offset = -8; offset <= 8; offset++) begin
+        target.push_back(threshold(2'(modulation), j) + offset);
+        target.push_back(-threshold(2'(modulation), j) + offset);
+      end
+
+    // A channel whose filter reaches every target with two antennas
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      column = clean_channel(block, 4, 1'b1);
+      filter_words(column, 1'b1, row, sat_count);
+      vector.delete();
+      for (int n = 0; n < 2 * target.size(); n++) begin
+        layer = n % 4;
+        quadrature = 1'((n / 4) % 2);
+        if (!aim_vector(row, layer, quadrature, target[n / 2], aimed))
+          break;
+        word = apply_words(row, aimed, 2'(modulation));
+        if (int'($signed(word[40 * layer + 16 * quadrature +: 16])) != target[n / 2])
+          fail($sformatf("aimed vector gives %0d, not %0d", $signed(word[40 * layer + 16 * quadrature +: 16]),
+                         target[n / 2]));
+        vector.push_back(aimed);
+      end
+      if (vector.size() == 2 * target.size())
+        break;
+    end
+    if (vector.size() != 2 * target.size())
+      fail($sformatf("no channel reaches the thresholds of modulation %0d", modulation));
+
+    first = push_estimate(block, column);
+    foreach (vector[i])
+      void'(push_vector(block, vector[i], first));
+    wait_serial_h(first + 3);
   endtask
 
   // ==========================================================================
@@ -1331,6 +1471,7 @@ module fzm_tb;
     longint vector;
     longint stalled_before;
     int count;
+    int block;
     configure(1'b1, 1'b1, MOD_QAM16);
 
     // H index out of range
@@ -1389,6 +1530,17 @@ module fzm_tb;
     check_status("drop with one pending");
     clear_status();
 
+    // Drop of another block while a vector waits
+    void'(push_estimate(18, make_channel(18, 4, 0)));
+    void'(push_block_vector(18));
+    column = make_channel(19, 4, 0);
+    void'(push_column(column[0], -1, -1));
+    void'(push_column(column[1], -1, -1));
+    void'(push_estimate(20, make_channel(20, 4, 0)));
+    void'(push_block_vector(20));
+    check_status("drop of another block");
+    clear_status();
+
     // Third pending estimate
     void'(push_estimate(13, make_channel(13, 4, 0)));
     void'(push_estimate(13, make_channel(13, 4, 0)));
@@ -1435,10 +1587,18 @@ module fzm_tb;
 
     // Full H buffer. Enough estimates at full rate overrun 1280 words by about
     // 200, while the engine drains four words every ENGINE_INTERVAL cycles.
+    // Only blocks from 150 on are estimated twice, so the vectors below use the
+    // estimates that stand at the head of the full buffer. Words with an index
+    // of 273 or more between the late estimates meet the full buffer.
     stalled_before = h_stalled_cycles;
     count = int'($ceil(1480.0 / (4.0 - 16.0 / real'(engine_interval_reg))));
-    for (int i = 0; i < count; i++)
-      void'(push_estimate(i % NUM_BLOCKS, make_channel(i % NUM_BLOCKS, 4, 0)));
+    for (int i = 0; i < count; i++) begin
+      block = (i < NUM_BLOCKS) ? i : i - NUM_BLOCKS + 150;
+      column = make_channel(block, 4, 0);
+      void'(push_estimate(block, column));
+      if (i >= 300)
+        void'(push_column(with_block(column[0], NUM_BLOCKS + i % 200), -1, -1));
+    end
     wait_idle();
     if (h_stalled_cycles - stalled_before < 100)
       fail($sformatf("the H buffer never filled: h_ready 0 for %0d cycles", h_stalled_cycles - stalled_before));
@@ -1589,6 +1749,7 @@ module fzm_tb;
 
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] count_before;
     logic error;
     logic [11:0] unmapped[5];
     logic [11:0] read_only[12];
@@ -1704,6 +1865,31 @@ module fzm_tb;
     if (h_accept_cycle[h_pushed - 4] > release_edge + 65)
       fail("first column after the core reset accepted late");
     check_status("after core reset");
+
+    // One low sample of presetn resets nothing
+    apb_write(ADDR_CONTROL, 32'h1, 1'b0);
+    apb_write(ADDR_MODULATION, 32'(MOD_QAM256), 1'b0);
+    wait_cycles(int'(pclk_in_cycles(12)) + 4);
+    stim_modulation = MOD_QAM256;
+    apb_read(ADDR_COUNT_VECTORS, count_before);
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    presetn = 1'b0;
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    presetn = 1'b1;
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    apb_access(1'b0, ADDR_STATUS, '0, 1'b1, data, error);
+    if (data !== 32'h1 || error !== 1'b0)
+      fail($sformatf("STATUS after one low sample of presetn reads %h, pslverr %b", data, error));
+    apb_expect(ADDR_CONTROL, 32'h1, "CONTROL after one low sample of presetn");
+    apb_expect(ADDR_MODULATION, 32'(MOD_QAM256), "MODULATION after one low sample of presetn");
+    apb_expect(ADDR_COUNT_VECTORS, count_before, "COUNT_VECTORS after one low sample of presetn");
+    void'(push_estimate(21, make_channel(21, 4, 0)));
+    repeat (2)
+      void'(push_block_vector(21));
+    wait_outputs();
 
     // APB reset, access at once after it
     apb_reset_pulse(3);

@@ -154,6 +154,42 @@ package fzm_tb_pkg;
     return column;
   endfunction
 
+  // Two collinear columns on one antenna, the other layers padded, so that the
+  // residual of the copy is zero on every other antenna. Kind 0 repeats the
+  // base column, 1 negates it and 2 turns it by j.
+  function automatic column_set_t make_one_antenna(input int block, input int base, input int copy,
+                                                   input int antenna, input int kind);
+    column_set_t column;
+    int zero[4];
+    int h_re[4];
+    int h_im[4];
+    int x_re;
+    int x_im;
+    zero = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++)
+      column[k] = pack_column(zero, zero, UNIT_NOISE, block);
+    x_re = random_range(-2048, 2047);
+    x_im = random_range(-2048, 2047);
+    h_re = zero;
+    h_im = zero;
+    h_re[antenna] = x_re;
+    h_im[antenna] = x_im;
+    column[base] = pack_column(h_re, h_im, random_percent(50) ? 0 : random_range(1, 20), block);
+    case (kind)
+      1: begin
+        h_re[antenna] = -x_re;
+        h_im[antenna] = -x_im;
+      end
+      2: begin
+        h_re[antenna] = -x_im;
+        h_im[antenna] = x_re;
+      end
+      default: ;
+    endcase
+    column[copy] = pack_column(h_re, h_im, 0, block);
+    return column;
+  endfunction
+
   // Column word with another block index
   function automatic logic [127:0] with_block(input logic [127:0] word, input int block);
     logic [127:0] result;
@@ -216,6 +252,69 @@ package fzm_tb_pkg;
       y_im[m] = quantize(sum_im + real'(random_range(-12, 12)));
     end
     return pack_vector(y_re, y_im);
+  endfunction
+
+  // A vector that puts one part of x_k on a chosen value. The antenna part with
+  // the largest filter coefficient steps coarsely and a second one fills in,
+  // all other parts of y are zero.
+  function automatic bit aim_vector(input logic [127:0] row[4], input int layer, input bit quadrature,
+                                    input int value, output logic [95:0] vector);
+    longint coefficient[8];
+    longint magnitude[8];
+    longint rest;
+    int f_re;
+    int f_im;
+    int y[8];
+    int y_re[4];
+    int y_im[4];
+    int coarse;
+    int y_fine;
+    int y_coarse;
+
+    // Coefficients of y_re[m] and y_im[m] in the chosen part
+    for (int m = 0; m < 4; m++) begin
+      f_re = int'($signed(row[layer][32 * m +: 16]));
+      f_im = int'($signed(row[layer][32 * m + 16 +: 16]));
+      coefficient[m] = quadrature ? f_im : f_re;
+      coefficient[4 + m] = quadrature ? f_re : -f_im;
+    end
+    coarse = 0;
+    for (int n = 0; n < 8; n++) begin
+      magnitude[n] = (coefficient[n] < 0) ? -coefficient[n] : coefficient[n];
+      if (magnitude[n] > magnitude[coarse])
+        coarse = n;
+    end
+    vector = '0;
+    if (coefficient[coarse] == 0)
+      return 0;
+
+    // Fine part from 0 outwards, coarse part rounded to the rest
+    for (int fine = 0; fine < 8; fine++) begin
+      if (fine == coarse || coefficient[fine] == 0)
+        continue;
+      for (int step = 0; step < 4095; step++) begin
+        y_fine = (step % 2 == 1) ? -(step + 1) / 2 : step / 2;
+        rest = (longint'(value) <<< 9) - coefficient[fine] * y_fine;
+        y_coarse = $rtoi($floor(real'(rest) / real'(coefficient[coarse]) + 0.5));
+        for (int nudge = -1; nudge <= 1; nudge++) begin
+          if (y_coarse + nudge < -2048 || y_coarse + nudge > 2047)
+            continue;
+          if (store(coefficient[coarse] * (y_coarse + nudge) + coefficient[fine] * y_fine, 9, 16) == value) begin
+            for (int n = 0; n < 8; n++)
+              y[n] = 0;
+            y[coarse] = y_coarse + nudge;
+            y[fine] = y_fine;
+            for (int m = 0; m < 4; m++) begin
+              y_re[m] = y[m];
+              y_im[m] = y[4 + m];
+            end
+            vector = pack_vector(y_re, y_im);
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
   endfunction
 
   function automatic logic [95:0] random_vector();
