@@ -176,7 +176,7 @@ check_floorplan_routed: $(FINAL).odb
 check_stages_routed: export CHECK_DESIGN := final
 check_stages_routed: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
-	@grep "^stage" $(BUILD)/logs/check_stages_routed.log
+	@grep "^stage\|^clock" $(BUILD)/logs/check_stages_routed.log
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -196,6 +196,26 @@ if {[llength $delays]} {
     incr faults
   }
 }
+# Insertion delay and its spread over the register clock pins of each clock
+if {$design eq "final"} {
+  sta::redirect_string_begin
+  report_clock_latency -digits 1
+  set latency_report [sta::redirect_string_end]
+  set clock_name ""
+  set edge ""
+  foreach line [split $latency_report "\n"] {
+    regexp {^Clock (\S+)} $line -> clock_name
+    if {[regexp {^rise -> rise} $line]} {
+      set edge rise
+    }
+    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+) latency} $line -> least most] && $edge eq "rise"} {
+      puts [format "clock %-5s insertion %.1f to %.1f ps, spread %.1f ps" $clock_name $least $most \
+        [expr {$most - $least}]]
+      set edge ""
+    }
+  }
+}
+
 puts "stages: [expr {[llength $stages] - $faults}] passed, $faults failed"
 if {$faults} {
   error "stage windows missed"
