@@ -22,6 +22,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 1d   LANES = 4                       placement  +52.6   0        n/a   n/a       n/a  8,659  54.1%   60,653
 2    LANES = 3, first routed design  sign-off   +46.5   0        +8.8  0         147  n/a    55.45%  56,018
 3    grid stacks of four cut rows    sign-off   +37.3   0        +7.1  0         0    7,894  55.18%  54,775
+4    placement margin 80 ps          sign-off   +43.6   0        +4.4  0         0    7,907  55.21%  54,935
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number. The

@@ -14,40 +14,45 @@ Liberty at SS and FF) are in `views/`.
 ## Targets and results
 
 The table compares the targets of the requirements with the figures of the
-last full sign-off run (run 3 in `runs/`), made on the RTL of commit 4f120df
-with the flow of commit b3e93fb. Figures that rest on the typical-only SRAM
+last full sign-off run (run 4 in `runs/`), made on the RTL of commit 4f120df
+with the flow and bench of commit b122a9e. Figures that rest on the typical-only SRAM
 model are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +37.3 ps (func, SS) | met |
-| Hold, SS / TT / FF, both modes | >= 0 | +27.1 / +16.0 / +7.1 ps | met |
-| Scan shift, both clocks | 100 MHz | setup +825 ps, hold +7.1 ps | met |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +43.6 ps (func, SS) | met |
+| Hold, SS / TT / FF, both modes | >= 0 | +28.0 / +15.2 / +4.4 ps | met |
+| Scan shift, both clocks | 100 MHz | setup +821 ps, hold +4.4 ps | met |
 | Utilization of the routed core | 56% | 55.2% | met within 1 point |
 | Aspect ratio | 1.5 : 1 (1.485 to 1.515) | 1.491 (247.2 x 165.8 um die) | met |
-| Placed cells | about 50,000 | 54,775 (46,687 synthesized) | 10% over, see runs |
-| SLVT share | at most 35% of cells | 9.6% | met |
-| Static IR drop, each rail | at most 3% | VDD 1.61%, VSS 1.52% (estimate) | met |
-| Power, workload at TT | none | 70.3 mW, of it 58.3 mW SRAMs (estimate) | recorded |
+| Placed cells | about 50,000 | 54,935 (46,687 synthesized) | 10% over, see runs |
+| SLVT share | at most 35% of cells | 8.1% | met |
+| Static IR drop, each rail | at most 3% | VDD 1.69%, VSS 1.52% (estimate) | met |
+| Power, workload at TT | none | 70.4 mW, of it 58.3 mW SRAMs (estimate) | recorded |
 | Filter latency | at most 160 cycles | 130 (register), 131 at the ports | met |
 | Apply latency | at most 24 cycles | 13 | met |
 | Slot of 273 blocks | at most 50 us | 18,630 cycles (18.6 us) | met |
 | Vector interval | at most 8 cycles | 8.000 | met |
-| Stage balance after routing | all > 0, spread <= 250 ps | 28.1 to 215.9 ps, spread 187.8 ps | met |
+| Stage balance after routing | all > 0, spread <= 250 ps | 35.5 to 208.7 ps, spread 173.2 ps | met |
 | Model accuracy, 256-QAM, 30 dB | pass figure 95.0% | 95.07% of decisions equal to double precision | met |
-| Mutants, all / control | 85% / 70% | 80% / 90% | open |
+| Mutants, all / control | 85% / 70% | 93.3% / 95% | met |
 
 ## Status
 
-The design is not signed off. Run 3 of the complete sign-off command passed
-27 checks (timing in both modes at SS, TT and FF, clocks, electrical rules,
-routing, placement, grid, power, static drop, DRC, LVS, equivalence, gate
-simulation, coverage, crossings and the goals) and failed one: the mutants,
-24 of 30 caught against the bar of 26. That item and the stage windows of the
-placed design stand in `signoff/pending`. The project's own checks pass on
-the routed design: stage slack, floorplan and scan targets, the scan shift
-through all 16 chains, the four-state reset simulation and the comparison of
-the hand-off Liberty models with flat timing.
+Run 4 of the complete sign-off command gave SIGNOFF PASS: 29 checks passed
+(timing in both modes at SS, TT and FF, clocks, electrical rules, routing,
+placement, grid, power, static drop, DRC, LVS, equivalence, gate simulation,
+bench, coverage, mutants, crossings, the rebuilt views and the goals) and 5
+were not applicable. The project's own checks pass on the same routed
+database: stage slack and clock insertion, floorplan and scan targets, the
+scan shift through all 16 chains, the four-state reset simulation and the
+comparison of the hand-off Liberty models with flat timing.
+
+One item stays open in `signoff/pending`: on the synthesized netlist four
+datapath stages lie up to 18.5 ps above the 850 ps bound of their windows,
+with wires estimated by synthesis. The placed and routed designs meet the
+windows and the stage balance. Two mutants survive that no port can show
+(run 4 record).
 
 RTL freeze is declared at commit 4f120df. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
