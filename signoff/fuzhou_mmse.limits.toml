@@ -88,6 +88,11 @@ load_ff = 10.0
 # Goals
 # ------------------------------------------------------------------------------
 
+# Outline for 56% utilization of the routed cells, taps and SRAMs (22,137 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 40450
+
 [[goal]]
 figure = "die_aspect"
 value  = "die_width_um / die_height_um"
