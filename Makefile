@@ -58,7 +58,7 @@ previous_route        := $(BUILD)/cts/cts.odb
 define stage_rule
 $(1): $(BUILD)/$(1)/$(1).odb
 
-$(BUILD)/$(1)/$(1).odb: $(previous_$(1)) flow/$(1).tcl flow/settings.tcl
+$(BUILD)/$(1)/$(1).odb: $(previous_$(1)) flow/$(1).tcl flow/settings.tcl $(LAYOUT_HOOKS)
 	@mkdir -p $(BUILD)/logs
 	@date +%s > $(BUILD)/logs/$(1).start
 	$$(call layout,flow/$(1).tcl,$(BUILD)/logs/$(1).log)
@@ -76,7 +76,7 @@ FINAL := $(BUILD)/final/final
 
 eco: $(FINAL).odb
 
-$(FINAL).odb: $(BUILD)/route/route.odb flow/eco.tcl flow/settings.tcl
+$(FINAL).odb: $(BUILD)/route/route.odb flow/eco.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 	@mkdir -p $(BUILD)/logs
 	@date +%s > $(BUILD)/logs/eco.start
 	$(call layout,flow/eco.tcl,$(BUILD)/logs/eco.log)

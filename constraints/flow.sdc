@@ -10,9 +10,16 @@ source constraints/func.sdc
 
 # Layout repairs hold on the shift paths too, which the functional case
 # analysis hides, so scan_en is left free. Shift hold is the same at any
-# period, and its setup is easy at the functional one.
+# period, and its setup is easy at the functional one. The scan_en tree is
+# timed here against the functional clock and port budget, which is harder
+# than its shift budget of 3 ns at 10 ns.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en itself is constant in both modes that sign-off times, so its own
-# paths to the scan and clock gate enables are never checked there
-set_false_path -from [get_ports scan_en]
+# ------------------------------------------------------------------------------
+# SRAM inputs
+# ------------------------------------------------------------------------------
+
+# Sign-off's extraction gave the SRAM write data at FF about 6 ps less hold
+# slack than the router's parasitics, so the layout keeps that much more
+# hold uncertainty at the SRAM clock pins
+set_clock_uncertainty -hold 16 [get_pins *.u_sram.u_ram/clk]

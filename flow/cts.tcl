@@ -22,6 +22,155 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 report_cts -out_file $report_dir/cts.txt
 
+# ------------------------------------------------------------------------------
+# Scan chains by leaf clock net
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, so most
+# neighbours hung on different leaf buffers, and the skew between them took
+# some 3,000 hold buffers in shift mode. Each chain keeps its flip-flops and
+# ports, and is ordered again so that flip-flops on one leaf net follow each
+# other. Leaf groups keep the west-down, east-up order of the stitch.
+set block [ord::get_db_block]
+
+proc scan_step {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list $iterm $inst]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [llength [scan_step [$out getNet]]]} {
+          lappend found [list $iterm {*}[lindex [scan_step [$out getNet]] 0]]
+        }
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend found [list $port port]
+    }
+  }
+  return $found
+}
+
+proc leaf_order {units} {
+  set groups {}
+  foreach unit $units {
+    set leaf [[[[$::block findInst [lindex $unit 0]] findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $unit
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+      lassign [[$::block findInst [lindex $unit 0]] getLocation] ux uy
+      incr x $ux
+      incr y $uy
+    }
+    lappend ranked [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set half   [expr {[llength $ranked] / 2}]
+  set order  {}
+  foreach side {down up} part [list [lrange $ranked 0 [expr {$half - 1}]] [lrange $ranked $half end]] {
+    set direction [expr {$side eq "down" ? "-decreasing" : "-increasing"}]
+    foreach group [lsort -integer $direction -index 1 $part] {
+      set members {}
+      foreach unit [lindex $group 2] {
+        lappend members [list [lindex [[$::block findInst [lindex $unit 0]] getLocation] 1] $unit]
+      }
+      foreach member [lsort -integer $direction -index 0 $members] {
+        lappend order {*}[lindex $member 1]
+      }
+    }
+  }
+  return $order
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set step [scan_step $head]
+  set flops {}
+  while {[llength $step] == 1 && [lindex $step 0 end] ne "port"} {
+    set inst [lindex $step 0 end]
+    lappend flops [$inst getName]
+    set step [scan_step [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $step] != 1} {
+    error "scan: chain $chain does not reach scan_out\[$chain\]"
+  }
+
+  # The scan_out port moves to the new last flip-flop together with the
+  # buffers and inverters that serve it alone. A repair inverter nearer the
+  # old last flip-flop may drive logic too, and stays where it is.
+  set tail [$block findBTerm "scan_out\[$chain\]"]
+  while 1 {
+    set net    [$tail getNet]
+    set driver ""
+    set loads  [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+    set tail [$driver findITerm A]
+  }
+  set head_net [[[$block findInst [lindex $flops 0]] findITerm SI] getNet]
+
+  # A synchronizer's first stage keeps its second stage behind it
+  set units {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set name [lindex $flops $index]
+    if {[string match $sync_first_stage $name]} {
+      lappend units [list $name [lindex $flops [incr index]]]
+    } else {
+      lappend units [list $name]
+    }
+  }
+  set order [leaf_order $units]
+
+  set previous $head_net
+  foreach name $order {
+    set pin [[$block findInst $name] findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[[$block findInst $name] findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+}
+
+# Buffers that fed SI pins of the old order drive nothing now
+set removed 1
+set dropped 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || $output eq ""} continue
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr dropped
+    }
+  }
+}
+puts "scan: chains ordered by leaf clock net, $dropped unused buffers removed"
+
 # Port budgets count from the mean clock arrival, which exists from now on
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -32,7 +181,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 optimize_mirroring

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 detailed_placement
 

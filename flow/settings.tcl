@@ -52,6 +52,16 @@ set dont_use_cells {
   DFFHQNx*_ASAP7_75t_SL DFFHQNx*_ASAP7_75t_R
 }
 
+# The pattern *xp* bars the kit's hold delay cells too. They are freed for
+# hold repair alone, where one of them replaces a string of small buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
@@ -216,3 +226,12 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 
 set eco_setup_margin 5
 set eco_hold_margin  5
+
+# ------------------------------------------------------------------------------
+# Tool hooks
+# ------------------------------------------------------------------------------
+
+# Commands of the layout tool beyond OpenROAD's, kept with the tool setup
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

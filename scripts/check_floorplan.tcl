@@ -258,7 +258,7 @@ foreach cell [all_registers -clock pclk -edge_triggered -cells] {
   lappend apb_flops [[$block findInst [get_full_name $cell]] getName]
 }
 
-# Repair may put buffers and inverter pairs into a chain, so each step
+# Repair may put buffers, hold delay cells and inverter pairs into a chain, so each step
 # follows them to the one SI pin or scan port that it reaches.
 proc chain_step {net} {
   set found {}
@@ -267,7 +267,7 @@ proc chain_step {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {
           lappend found {*}[chain_step [$out getNet]]
