@@ -18,8 +18,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan shift on, clock gates held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its tree to the scan and clock gate enables is
+# timed against the shift clock and its port budget. Shift itself is the
+# case scan_en = 1, and the functional paths in this mode only meet the
+# slower clock.
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -83,10 +85,12 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 
 # No chain mixes the clocks, so what crosses is functional logic that shift does
 # not capture. It keeps the functional bound of one core period and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# scan_en, a core clock port, also enables the pclk chain, and is timed there
+# as a plain path of the shift clock, so these start at registers.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # Held data and synchronizer inputs from the core domain have no hold relation to pclk
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # Configuration and request paths into the core domain, bounded as above
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
