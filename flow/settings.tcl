@@ -134,8 +134,8 @@ proc report_corners {stage step} {
 set site        asap7sc7p5t
 set site_width  0.054
 set row_height  0.270
-set core_sites  4538
-set core_rows   606
+set core_sites  4490
+set core_rows   596
 set core_margin 1.08
 
 # SRAM row, H buffer west and G buffer east
@@ -182,11 +182,12 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 
 set routing_layers M2-M7
 
-# Placement repair keeps 80 ps of setup in hand, so that every datapath stage
-# lies inside its window of the stage table before the clock tree and the
-# hold buffers take their share. Without it the multiply, sum and reciprocal
-# stages sat at 860 to 900 ps.
-set place_setup_margin 80
+# Placement repair keeps 100 ps of setup in hand, so that every datapath
+# stage lies inside its window of the stage table before the clock tree and
+# the hold buffers take their share. Without a margin the multiply, sum and
+# reciprocal stages sat at 860 to 900 ps, and with 80 ps the sum and slice
+# stage sat at 851.9 ps on the outline for 56%.
+set place_setup_margin 100
 set place_density  0.60
 
 # ------------------------------------------------------------------------------
