@@ -22,7 +22,8 @@ export FLOW_THREADS := $(THREADS)
 
 .PHONY: all ci synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
-        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed check_floorplan_routed function clean
+        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
+        check_floorplan_routed function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -177,6 +178,16 @@ check_stages_routed: export CHECK_DESIGN := final
 check_stages_routed: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
 	@grep "^stage\|^clock" $(BUILD)/logs/check_stages_routed.log
+
+# The routed stage check, which also writes the stage slack report when
+# every stage passes
+STAGE_REPORT ?= doc/stage_slack.rst
+
+stage_report: export CHECK_DESIGN := final
+stage_report: export CHECK_REPORT := $(STAGE_REPORT)
+stage_report: $(FINAL).odb
+	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/stage_report.log)
+	@grep "^stage\|^clock" $(BUILD)/logs/stage_report.log
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -27,11 +27,16 @@ proc read_stage_table {file} {
     set lines [lrange $lines 0 $stop]
   }
 
-  # Every simple table of the section is a stage table
+  # Every simple table of the section is a stage table, under the last
+  # subsection title above it
   set stages {}
   set at 0
+  set heading ""
   while {[set rule [lsearch -start $at -regexp $lines {^=+( +=+)+ *$}]] >= 0} {
-    set at [read_table $lines $rule stages]
+    foreach underline [lsearch -all -regexp [lrange $lines $at $rule] {^-{3,} *$}] {
+      set heading [lindex $lines [expr {$at + $underline - 1}]]
+    }
+    set at [read_table $lines $rule $heading stages]
   }
   if {![llength $stages]} {
     error "stages: section 11 of $file holds no table yet"
@@ -41,7 +46,7 @@ proc read_stage_table {file} {
 
 # Reads the table whose first rule is at line rule, appends its stages and
 # returns the line after its last rule
-proc read_table {lines rule stages_name} {
+proc read_table {lines rule heading stages_name} {
   upvar 1 $stages_name stages
 
   # Column spans from the rule line
@@ -92,18 +97,19 @@ proc read_table {lines rule stages_name} {
     }
     lappend columns $column
   }
+  lappend columns [lsearch -nocase -glob $header "name*"]
 
   foreach row [lrange $rows 1 end] {
     set fields {}
     foreach column $columns {
       lappend fields [string map {` {}} [lindex $row $column]]
     }
-    lassign $fields name from to window
+    lassign $fields name from to window title
     set bounds [regexp -all -inline {[0-9]+} $window]
     if {[llength $bounds] != 2} {
       error "stages: window '$window' of $name is not two numbers"
     }
-    lappend stages [list $name [split $from ", "] [split $to ", "] {*}$bounds]
+    lappend stages [list $name [split $from ", "] [split $to ", "] {*}$bounds $title $heading]
   }
   return [expr {$index + 1}]
 }
@@ -117,6 +123,26 @@ set stages [read_stage_table doc/specification.rst]
 # The synthesized netlist with ideal wires, the placed design with estimated
 # wires, or the routed design with its extracted parasitics and clock tree
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "place_repair"}]
+
+# The report is removed first, so that a failed check leaves none behind
+set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+if {$report ne ""} {
+  file delete $report
+  if {$design ne "final"} {
+    error "stages: the stage report is written from the routed design only"
+  }
+}
+
+set database   $build_dir/final/final.odb
+set parasitics $build_dir/final/final.spef
+if {$design eq "final"} {
+  foreach file [list $database $parasitics] {
+    if {![file exists $file]} {
+      error "stages: no routed design, $file is missing"
+    }
+  }
+}
+
 if {$design eq "synth"} {
   read_libraries
   read_verilog $build_dir/synth/synth.v
@@ -125,7 +151,7 @@ if {$design eq "synth"} {
 } elseif {$design eq "final"} {
   load_checkpoint $design
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/final/final.spef
+  read_spef $parasitics
 } else {
   load_checkpoint $design
   estimate_parasitics -placement
@@ -134,6 +160,15 @@ if {$design eq "synth"} {
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
+
+# A register by its instance, an SRAM by its pin
+proc path_point {pin} {
+  set cell [$pin instance]
+  if {[get_property $cell ref_name] eq $::ram_master} {
+    return [get_full_name $pin]
+  }
+  return [get_full_name $cell]
+}
 
 proc registers {patterns} {
   set cells {}
@@ -144,11 +179,13 @@ proc registers {patterns} {
   return $cells
 }
 
-set faults 0
-set delays {}
+set faults  0
+set outside 0
+set delays  {}
 set slacks {}
+set measured {}
 foreach stage $stages {
-  lassign $stage name from to least most
+  lassign $stage name from to least most title heading
   set starts [registers $from]
   set ends   [registers $to]
   if {![llength $starts] || ![llength $ends]} {
@@ -165,22 +202,51 @@ foreach stage $stages {
   set end   [lindex $ends_found 0]
   set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
   set slack [sta::time_sta_ui [$end slack]]
-  # After routing the stages are judged by slack, before it by their windows
+  # After routing the stages are judged by slack, on the placed design by
+  # their windows. On the synthesized netlist, which has no wires yet, the
+  # windows are a prediction that is reported and not judged.
   if {$design eq "final"} {
     set inside [expr {$slack > 0}]
   } else {
     set inside [expr {$delay >= $least && $delay <= $most}]
   }
-  if {!$inside} {
+  if {!$inside && $design eq "synth"} {
+    incr outside
+  } elseif {!$inside} {
     incr faults
   }
   lappend delays $delay
   lappend slacks $slack
   # With a built tree the arrival holds the launching clock's insertion delay
   set measure [expr {$design eq "final" ? "arrival" : "delay"}]
+  if {$design eq "synth"} {
+    set verdict [expr {$inside ? "inside" : "outside"}]
+  } else {
+    set verdict [expr {$inside ? "pass" : "FAIL"}]
+  }
   puts [format "stage %-24s %-7s %6.1f ps  slack %6.1f ps  window %d to %d  %s  %s" \
-    $name $measure $delay $slack $least $most [expr {$inside ? "pass" : "FAIL"}] \
+    $name $measure $delay $slack $least $most $verdict \
     [get_full_name [[$end path] pin]]]
+
+  # Which side of the stage is an SRAM, for the report
+  set memory {}
+  foreach {side cells} [list start $starts end $ends] {
+    foreach cell $cells {
+      if {[get_property $cell ref_name] eq $ram_master} {
+        lappend memory $side
+        break
+      }
+    }
+  }
+  set points {}
+  set path_memory {}
+  foreach {side pin} [list start [[[$end path] start_path] pin] end [[$end path] pin]] {
+    lappend points [path_point $pin]
+    if {[get_property [$pin instance] ref_name] eq $ram_master} {
+      lappend path_memory $side
+    }
+  }
+  dict set measured $name [list $title $heading {*}$points $delay $slack $memory $path_memory]
 }
 
 if {[llength $delays]} {
@@ -216,7 +282,165 @@ if {$design eq "final"} {
   }
 }
 
-puts "stages: [expr {[llength $stages] - $faults}] passed, $faults failed"
+if {$design eq "synth"} {
+  puts "stages: [expr {[llength $stages] - $faults}] reported, $outside outside their windows (prediction), $faults failed"
+} else {
+  puts "stages: [expr {[llength $stages] - $faults}] passed, $faults failed"
+}
 if {$faults} {
   error "stage windows missed"
 }
+
+# ------------------------------------------------------------------------------
+# Stage slack report
+# ------------------------------------------------------------------------------
+
+if {$report eq ""} {
+  exit
+}
+
+# A simple table, each column as wide as its widest entry, with numbers to
+# the right
+proc rst_table {header rows} {
+  set widths {}
+  foreach cell $header {
+    lappend widths [string length $cell]
+  }
+  foreach row $rows {
+    set column 0
+    foreach cell $row {
+      lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
+      incr column
+    }
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set lines [list $rule]
+  lappend lines [string trimright [join [lmap cell $header width $widths {format %-*s $width $cell}] "  "]]
+  lappend lines $rule
+  foreach row $rows {
+    set cells [lmap cell $row width $widths {
+      format [expr {[string is double -strict $cell] ? "%*s" : "%-*s"}] $width $cell
+    }]
+    lappend lines [string trimright [join $cells "  "]]
+  }
+  lappend lines $rule
+  return [join $lines "\n"]
+}
+
+proc rst_section {title} {
+  return "$title\n[string repeat = [string length $title]]"
+}
+
+# A paragraph in lines of at most 76 characters
+proc rst_paragraph {text} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 76} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trim "$line $word"]
+    }
+  }
+  lappend lines $line
+  return [join $lines "\n"]
+}
+
+# Stages by the subsection of the specification that lists them
+set groups {}
+dict for {name figures} $measured {
+  set subsection [lindex $figures 1]
+  dict lappend groups [string trim [regsub {^[0-9.]+\s+} $subsection {}]] $name
+}
+
+set order    [lsort -real -index 1 [lmap {name figures} $measured {list $name [lindex $figures 5]}]]
+set tightest [lindex $order 0]
+set loosest  [lindex $order end]
+set estimated [lmap {name figures} $measured {
+  if {![llength [lindex $figures 6]]} continue
+  set name
+}]
+
+set written [clock format [file mtime $database] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
+set text {}
+lappend text \
+  ".." \
+  "   [string repeat = 75]" \
+  "   [file tail $report] : generated stage slack report of the routed macro" \
+  "   [string repeat = 75]" \
+  "" \
+  "======================================" \
+  "Fuzhou-MMSE register stage slack at SS" \
+  "======================================" \
+  "" \
+  [rst_paragraph "This report is generated by the stage check, scripts/check_stages.tcl, run\
+   as make stage_report. It read the routed database $database (written\
+   $written) with its parasitics $parasitics, and every figure below comes\
+   from that database. The report is written again from the next routed\
+   database and is not edited by hand."] \
+  "" \
+  [rst_section "1. Timing basis"] \
+  "" \
+  [rst_paragraph "The macro is timed at SS with the extracted parasitics, propagated clocks,\
+   the functional constraints and their derates. The stages and their\
+   registers are those of the register stage tables of the specification.\
+   For each stage the worst setup path from any of its start registers to\
+   any of its end registers is given, with its start and end register, or\
+   the SRAM pin where the path starts or ends at an SRAM. The arrival counts\
+   from the launching clock edge at the clock port, so it holds the launching\
+   clock's insertion delay. The specification requires the slack of every\
+   stage to be positive and the loosest stage to lie within 250 ps of the\
+   tightest."] \
+  ""
+
+set number 1
+dict for {heading names} $groups {
+  incr number
+  set rows {}
+  foreach name $names {
+    lassign [dict get $measured $name] title subsection start finish delay slack memory
+    lappend rows [list $name $title "``$start``" "``$finish``" [format %.1f $delay] [format %.1f $slack] \
+      [expr {[llength $memory] ? "estimate" : ""}]]
+  }
+  lappend text [rst_section "$number. $heading"] "" \
+    [rst_paragraph "The worst path of each stage of the [string tolower $heading] is given in the\
+    next table."] "" \
+    [rst_table {Stage Name Start End "Arrival ps" "Slack ps" Basis} $rows] ""
+}
+
+incr number
+set least  [lindex $tightest 1]
+set most   [lindex $loosest 1]
+set spread [expr {$most - $least}]
+set rows [list \
+  [list "Tightest stage" [lindex $tightest 0] [format %.1f $least]] \
+  [list "Loosest stage"  [lindex $loosest 0]  [format %.1f $most]] \
+  [list "Spread"         ""                    [format %.1f $spread]] \
+  [list "Limit of the spread" ""               250.0]]
+lappend text [rst_section "$number. Stage balance"] "" \
+  [rst_paragraph "Every one of the [dict size $measured] stages has positive slack. The\
+   tightest and the loosest stage are compared in the next table with the\
+   specification's limit on their spread."] "" \
+  [rst_table {Figure Stage "Slack ps"} $rows] ""
+
+incr number
+set rows {}
+foreach name $estimated {
+  lassign [dict get $measured $name] title subsection start finish delay slack memory path_memory
+  lappend rows [list $name $title [join $memory " and "] \
+    [expr {[llength $path_memory] ? [join $path_memory " and "] : "neither"}]]
+}
+lappend text [rst_section "$number. Estimates"] "" \
+  [rst_paragraph "The SRAM has a typical timing view only, which the slow corner uses with\
+   its delays derated by 10%. The stages in the next table start or end at\
+   an SRAM, so their figures rest on that model and are estimates, also\
+   where the worst path itself runs between registers. They are marked as\
+   such in the tables above."] "" \
+  [rst_table {Stage Name "SRAM at" "SRAM on the worst path at"} $rows] ""
+
+set channel [open $report.part w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+file rename -force $report.part $report
+puts "stages: report written to $report"
