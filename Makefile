@@ -248,3 +248,5 @@ check_reset_x_netlist: $(CELL_MODELS)
 	$(call simulate,$(CHECKS)/reset_x_netlist,fzm_reset_x_tb,$(GATE_MODELS) $(CHECK_NETLIST) tests/reset_x/fzm_reset_x_tb.sv,)
 	@grep "^reset_x:" $(CHECKS)/reset_x_netlist/sim.log
 	@grep -q "^reset_x: pass" $(CHECKS)/reset_x_netlist/sim.log
+
+include tests/faults/faults.mk

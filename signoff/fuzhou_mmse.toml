@@ -2,7 +2,7 @@
 # fuzhou_mmse.toml : sign-off configuration of the fuzhou_mmse macro
 # ==============================================================================
 
-include = "signoff/fuzhou_mmse.limits.toml"
+include = ["signoff/fuzhou_mmse.limits.toml", "signoff/faults.toml"]
 design  = "design.json"
 
 [files]
