@@ -104,33 +104,37 @@ doc/layout.png: $(FINAL).odb scripts/picture.tcl
 # ------------------------------------------------------------------------------
 
 # Abstract, timing models, netlist, parasitics, constraints and GDS of the
-# routed macro. Each corner's model is written in a session of its own.
+# routed macro. Each corner's model is written in a session of its own, and
+# so are the constraints of each mode and corner, written out as that session
+# holds them.
 VIEWS_DIR  ?= $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .gds) \
-              $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc views.sdc)
+SDC_VIEWS  := $(foreach mode,func shift views,$(foreach corner,ss ff,$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+MODE_VIEWS := $(filter-out $(VIEWS_DIR)/views_%,$(SDC_VIEWS))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .gds) $(SDC_VIEWS)
 VIEW_DEPS  := $(FINAL).odb flow/views.tcl flow/settings.tcl constraints/views.sdc constraints/func.sdc
 
-.PHONY: views check_views
+.PHONY: views check_views check_sdc_views
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(VIEW_DEPS)
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/views_ss.sdc &: $(VIEW_DEPS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ss.log)
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_DEPS)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/views_ff.sdc &: $(VIEW_DEPS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ff.log)
+
+$(MODE_VIEWS): $(VIEWS_DIR)/%.sdc: $(VIEW_DEPS) constraints/shift.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN)%: $(FINAL).odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL)$* $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -143,6 +147,28 @@ check_views: $(VIEW_FILES)
 	CHECK_CORNER=ff CHECK_SIDE=model VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/model_ff.log)
 	@grep -h "^views:" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
 	@! grep -q "^views: FAIL" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
+
+# The hand-off netlist and parasitics timed with each source constraint file
+# and again with its written view, one session each, per mode and corner
+SDC_MODES := func shift views
+SDC_LOGS  := $(foreach mode,$(SDC_MODES),$(foreach corner,ss ff,$(VIEWS_DIR)/check/sdc_$(mode)_$(corner)_written.log))
+
+# $(call check_sdc_view,mode,corner)
+define check_sdc_view
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SIDE=source VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,scripts/check_sdc_views.tcl,$(VIEWS_DIR)/check/sdc_$(1)_$(2)_source.log)
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SIDE=written VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,scripts/check_sdc_views.tcl,$(VIEWS_DIR)/check/sdc_$(1)_$(2)_written.log)
+
+endef
+
+check_sdc_views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)/check
+	@rm -f $(SDC_LOGS)
+	$(foreach mode,$(SDC_MODES),$(foreach corner,ss ff,$(call check_sdc_view,$(mode),$(corner))))
+	@grep -h "^sdc:" $(SDC_LOGS)
+	@! grep -q "^sdc: FAIL" $(SDC_LOGS)
+	@! grep -L "^sdc: pass" $(SDC_LOGS) | grep .
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -197,7 +223,8 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check_floorplan_routed check_stages_routed check_views check_scan check_reset_x check_reset_x_netlist
+	$(MAKE) --no-print-directory check_floorplan_routed check_stages_routed check_views check_sdc_views check_scan check_reset_x \
+	  check_reset_x_netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -1,11 +1,12 @@
 # ==============================================================================
-# views.tcl : abstract and timing views of the routed macro
+# views.tcl : abstract, timing and constraint views of the routed macro
 # ==============================================================================
 
 source flow/settings.tcl
 set clock_tree_built 1
 
 set corner    $::env(VIEWS_CORNER)
+set mode      [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "views"}]
 set views_dir $::env(VIEWS_DIR)
 set final     $build_dir/final/final
 file mkdir $views_dir
@@ -45,7 +46,36 @@ foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
 
 read_db   $final.odb
 read_spef $final.spef
-read_sdc  constraints/views.sdc
+read_sdc  constraints/$mode.sdc
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The constraints as this session holds them, for a timer that has neither the
+# flow nor the sign-off script. Port delays count from the clock arrival at
+# the register that sat nearest the mean arrival at this corner, so each
+# corner gets a file of its own. The writer's comment lines are replaced.
+set constraints $views_dir/${mode}_$corner.sdc
+write_sdc -digits 6 $constraints
+
+set channel [open $constraints]
+set lines [split [read -nonewline $channel] "\n"]
+close $channel
+
+set first [lsearch -not -regexp $lines {^\s*(#|$)}]
+set channel [open $constraints w]
+puts $channel "# [file tail $constraints] : made by make views from the routed layout\
+  and constraints/$mode.sdc at $corner"
+puts $channel "# Port delays count from the clock arrival at each -reference_pin,\
+  the register nearest the mean arrival at $corner"
+puts $channel [join [lrange $lines $first end] "\n"]
+close $channel
+
+# The functional and shift constraints need no models
+if {$mode ne "views"} {
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Timing model

@@ -59,17 +59,20 @@ foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
   read_liberty -corner $corner $lib
 }
 
+# The written constraints name the macro's own reference pins, which the
+# model hides, so the model side reads them from the source. Port delays
+# drop out of the figures either way.
 if {$side eq "flat"} {
   read_verilog $views_dir/$design_top.v
   link_design  $design_top
   read_spef    $views_dir/$design_top.spef
-  read_sdc $views_dir/views.sdc
+  read_sdc $views_dir/views_$corner.sdc
 } else {
   read_lef     $views_dir/$design_top.lef
   read_liberty -corner $corner $views_dir/${design_top}_$corner.lib
   read_verilog $boundary
   link_design  $boundary_top
-  read_sdc $views_dir/views.sdc
+  read_sdc constraints/views.sdc
 }
 set_propagated_clock [all_clocks]
 
