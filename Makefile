@@ -94,9 +94,8 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 
 picture: doc/layout.png
 
-doc/layout.png: $(FINAL).odb scripts/picture.tcl
-	PICTURE_DEF=$(FINAL).def PICTURE_WIDTH=640 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+doc/layout.png: $(FINAL).odb scripts/picture.py
+	$(PYTHON) scripts/picture.py $(FINAL).def $@ 800 > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
