@@ -106,15 +106,18 @@ runs are named by their ``+test`` argument.
        stage of the vector does the block lookup and G address, skid storage
        is folded into work stages, and each stage has a window in the stage
        table (block specification, section 11).
-     - stage-window check on the synthesized and placed design
+     - stage-window check on the placed design, and the routed stage slack
+       report of run 6 (35.2 to 216.2 ps, spread 181.0 ps); the synthesized
+       figures are reported as a prediction
    * - R9
      - An outline sized from synthesis area reads 56.1% and then grows to 59
        to 62% with scan, taps, tree, repair and hold buffers.
      - serious
-     - The outline is sized from the first synthesis with 5% for scan and 15%
-       for tree, repair and hold buffers, plus taps, and utilization is
-       measured on the routed design.
-     - floorplan check in CI; routed utilization in the runs table
+     - The outline was first sized from synthesis with 5% for scan and 15%
+       for tree, repair and hold buffers, plus taps. It is now derived from
+       the measured routed area at 56%, and utilization is measured on the
+       routed design.
+     - floorplan check in CI; routed utilization of 56.01% in run 6
    * - R10
      - The size limit of 100,000 cells lets a netlist 2.4 times the plan
        pass the size check.
@@ -122,7 +125,7 @@ runs are named by their ``+test`` argument.
      - None. The limit is twice the estimate on purpose, since synthesis
        settings alone move the count by half. The planned size is held by the
        placed-cell count against 50,000 and the choice of LANES.
-     - placed-cell count in the runs table
+     - placed-cell count in the runs table (51,362 in run 6)
    * - S1
      - Block 7 was filtered in slot n. In slot n+1 its estimate is dropped,
        pending returns to 0 with written still 1, and every vector of block 7
