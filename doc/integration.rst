@@ -10,32 +10,78 @@ Fuzhou-MMSE integration notes
 1. Macro
 ========
 
-``fuzhou_mmse`` is a hard macro of 247.212 x 165.78 um, of which the modem
-places two instances, one for each 100 MHz carrier. The ten SRAMs lie along
-the south edge and the logic in a band above them. The signal pins sit beside
-that band, and the south edge has none. The pins are placed by edge as the
-next table gives, with their spans in macro coordinates.
+``fuzhou_mmse`` is a hard macro of 244.62 x 163.08 um (39,893 um2, aspect
+1.500), of which the modem places two instances, one for each 100 MHz
+carrier. The ten SRAMs lie along the south edge and the logic in a band above
+them. The west and east pins sit beside that band, and the south edge has
+none. The pins are placed by edge as the next table gives, with their spans
+in macro coordinates as the abstract of run 6 gives them.
 
-=====  ===========================================  =====  =======  =====================
+=====  ===========================================  =====  =======  =======================
 Edge   Ports                                        Pins   Layers   Span (um)
-=====  ===========================================  =====  =======  =====================
-West   H link and received vectors                  237    M4, M6   y from 87.3 to 163.7
-East   equalized output link                        162    M4, M6   y from 92.5 to 120.7
-North  clocks, resets, APB, scan_en, scan ports     118    M5, M7   x from 2.0 to 245.2
-=====  ===========================================  =====  =======  =====================
+=====  ===========================================  =====  =======  =======================
+West   H link and received vectors                  237    M4, M6   y from 87.26 to 161.02
+East   equalized output link                        162    M4, M6   y from 91.78 to 120.12
+North  clocks, resets, APB, scan_en, scan ports     118    M5, M7   x from 2.02 to 242.52
+=====  ===========================================  =====  =======  =======================
+
+On the north edge, pclk, presetn, rst_n and the APB control pins lie between
+x = 138.0 and 143.2 um, clk at x = 155.44 um and scan_en at x = 111.66 um.
+The APB address and data pins spread over the whole edge, and the scan pins
+are given in section 7.
 
 Signals use M1 to M7 only. The supply mesh inside the macro is M8
 (horizontal) and M9 (vertical), and the VDD and VSS pins are its M9 straps,
 which run the full height of the macro. Each strap is 1.2 um wide with a
 pitch of 10.8 um for each net, and the VDD and VSS straps alternate 5.4 um
-apart. The first VSS strap starts at x = 3.18 um and the first VDD strap at
-x = 8.58 um, which gives 23 VSS and 22 VDD straps.
+apart. The straps of run 6's layout are given in the next table, as x
+ranges in macro coordinates.
+
+=====  ======  ================  ================
+Net    Straps  First (um)        Last (um)
+=====  ======  ================  ================
+VSS    23      3.18 to 4.38      240.78 to 241.98
+VDD    22      8.58 to 9.78      235.38 to 236.58
+=====  ======  ================  ================
 
 The abstract blocks M1 to M8 over the whole outline and leaves M9 open apart
 from the pins. The top level therefore routes nothing over the macro except
 M9 straps that continue its supply mesh onto the pins, and its M8 straps stop
-at the macro edge. The instance is placed so that the pin straps fall on the
-x positions of the modem's M9 straps.
+at the macro edge.
+
+1.1 Orientation and supply straps
+---------------------------------
+
+Both instances are placed in R0 (N). Only R0 keeps the H link and the
+vectors on the west edge, the output link on the east edge, and the clocks,
+APB and scan pins on the north edge, where the modem's floorplan expects
+them.
+The abstract declares no SYMMETRY, so a placer that follows it keeps R0 as
+well. The timing models do not depend on the orientation.
+
+The modem's M9 straps over the macro must have the macro's pitch and order,
+VSS and VDD 5.4 um apart and 10.8 um for each net. In R0 the centres of the
+macro's VSS straps lie 3.78 um east of its west edge and every 10.8 um after
+that, so the west edge must lie 3.78 um (modulo 10.8 um) west of the centre of
+a modem VSS strap. The macro is 244.62 um wide, 7.02 um more than 22 pitches,
+so two instances side by side share one grid when the gap between them is
+3.78 um plus a multiple of 10.8 um. The straps run the full height, so the y
+position does not affect them. The other orientations are given in the next
+table.
+
+=============  ==========================================  ================================================
+Orientation    Straps on the modem's grid                  Pin edges
+=============  ==========================================  ================================================
+R0 (N)         west edge 3.78 um west of a VSS centre      as the modem expects
+MX (FS)        west edge 3.78 um west of a VSS centre      north pins on the south edge
+MY (FN)        west edge 3.24 um west of a VSS centre      inputs on the east edge, outputs on the west
+R180 (S)       west edge 3.24 um west of a VSS centre      inputs east, outputs west, north pins south
+R90 and R270   no, the straps turn horizontal              every edge moved
+=============  ==========================================  ================================================
+
+Mirrored about the vertical axis, the last VSS strap, which ends 2.64 um
+from the east edge, becomes the first, so the pattern moves by 0.54 um
+against an instance in R0.
 
 2. Hand-off views
 =================
@@ -43,43 +89,65 @@ x positions of the modem's M9 straps.
 ``make views`` writes the views from the routed database. The views are
 listed in the next table.
 
-==================  ==============================  ===============================================
-View                File                            Content
-==================  ==============================  ===============================================
-Abstract            ``fuzhou_mmse.lef``             outline, pins, obstruction of M1 to M8
-Timing model, SS    ``fuzhou_mmse_ss.lib``          0.63 V, 100 C, with supply pins
-Timing model, FF    ``fuzhou_mmse_ff.lib``          0.77 V, 0 C, with supply pins
-Netlist             ``fuzhou_mmse.v``               routed netlist with scan and clock tree
-Parasitics          ``fuzhou_mmse.spef``            extracted from the routed layout
-Layout              ``fuzhou_mmse.gds``             standard cells drawn, SRAMs as abstracts
-Constraints         ``func.sdc``, ``shift.sdc``     functional and scan shift modes
-Model constraints   ``views.sdc``                   ``func.sdc`` without its driving cells
-==================  ==============================  ===============================================
+==================  ==================================  ===============================================
+View                File                                Content
+==================  ==================================  ===============================================
+Abstract            ``fuzhou_mmse.lef``                 outline, pins, obstruction of M1 to M8
+Timing model, SS    ``fuzhou_mmse_ss.lib``              0.63 V, 100 C, with supply pins
+Timing model, FF    ``fuzhou_mmse_ff.lib``              0.77 V, 0 C, with supply pins
+Netlist             ``fuzhou_mmse.v``                   routed netlist with scan and clock tree
+Parasitics          ``fuzhou_mmse.spef``                extracted from the routed layout
+Layout              ``fuzhou_mmse.gds``                 standard cells drawn, SRAMs as abstracts
+Constraints         ``func_ss.sdc``, ``func_ff.sdc``    functional mode, one corner in each file
+Constraints         ``shift_ss.sdc``, ``shift_ff.sdc``  scan shift mode, one corner in each file
+Model constraints   ``views_ss.sdc``, ``views_ff.sdc``  functional mode without driving cells, as the
+                                                        timing models were written
+==================  ==================================  ===============================================
+
+``make views`` writes the constraints of each mode as plain SDC, one file
+for each corner: ``func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc`` and
+``shift_ff.sdc``, and ``views_ss.sdc`` and ``views_ff.sdc``, from which the
+timing models are written. Each file is written out by the timer in a
+session that holds the routed layout, its parasitics and the source
+constraints at that corner alone. It holds the clocks as propagated, every
+port delay, load, driving cell, derate, case analysis and exception, and it
+sources no other file. The two model files carry no driving cells. Every
+port delay counts from the clock arrival at a named reference pin, the clock
+pin of the register nearest the mean arrival at that corner. That register
+differs between the corners (for clk in run 6,
+``u_sequencer.pending_high[77]`` at SS and
+``u_filter_engine.g_context[0].g_filter[15].value[6]`` at FF in the
+functional files), so each file is read only in a session or scene of its own
+corner. The files name pins inside the macro and serve flat timing of the
+routed netlist with its SPEF. ``make check_sdc_views`` times that netlist
+once with the source constraints and once with each written file, for each
+mode and corner, and allows 0.5 ps between the two at every endpoint. On the
+views of run 6 every file agreed with its source within 0.0001 ps, over
+32,781 endpoints in the functional and model files and 47,731 in the shift
+files.
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model took the slow corner's
-minimum period and some of its setup arcs. The models are written from
-``views.sdc``, which reads ``func.sdc`` from the same directory and drops the
-driving cells. The top level times its drivers of the macro's inputs itself,
-and the clock port's driver is not counted twice. The constraint files must
-stay together.
+minimum period and some of its setup arcs. The models are written with the
+functional constraints less their driving cells, as ``views_ss.sdc`` and
+``views_ff.sdc`` hold them. The top level times its drivers of the macro's
+inputs itself, and the clock port's driver is not counted twice.
 
 The GDS holds each SRAM as an abstract, a black box of its outline with the
-pins of its LEF, and the SRAM model has a typical view only. Figures that rest
-on that model (power, IR drop and the timing of the SRAM paths) are
-estimates.
+pins of its LEF, and the SRAM model has a typical view only. The figures that
+rest on that model are listed in section 9.
 
 ``make check_views`` times the routed netlist with its parasitics flat, and
 the model as an instance in a top level that carries the ports straight to
 it, with the same constraints. It compares every setup, hold and output arc
-of both and allows 5 ps or 2%, whichever is larger. The results are given in
-the next table.
+of both and allows 5 ps or 2%, whichever is larger. The results on the views
+of run 6 are given in the next table.
 
 =======  =====  ===============  ==============================
 Corner   Arcs   Largest error    Arc
 =======  =====  ===============  ==============================
-SS       1,900  +0.60 ps         eq_valid, output, falling
-FF       1,900  +0.64 ps         pwdata[0], setup, rising
+SS       1,900  -0.81 ps         paddr[2], setup, rising
+FF       1,900  -0.87 ps         paddr[4], setup, falling
 =======  =====  ===============  ==============================
 
 3. Clocks and timing at the boundary
@@ -88,22 +156,33 @@ FF       1,900  +0.64 ps         pwdata[0], setup, rising
 ``clk`` and ``pclk`` have no phase relation. Every crossing between them lies
 inside the macro and is closed there, and the models hold no arc between the
 two clocks. In the shift mode both clocks run at 100 MHz. The clocks are given
-in the next table, with the insertion delay from the pin to the registers for
-a sharp edge at the pin. The delay grows with the transition at the pin, as
-the models' tables give.
+in the next table, with the insertion delay from the pin to the register clock
+pins of the routed database of run 6, with its parasitics and the functional
+constraints (a BUFx4 driving the pin). The delays are those of a rising edge,
+with the early derate on the least and the late derate on the largest, so
+the spread holds the derates as well as the skew of the tree. At SS they
+come from the routed stage check, and at FF from a session of that corner
+alone.
 
-=====  ======  =====  ===================  ===================
-Clock  Func    Shift  Insertion at SS      Insertion at FF
-=====  ======  =====  ===================  ===================
-clk    1.0 ns  10 ns  219 to 252 ps        128 to 152 ps
-pclk   5.0 ns  10 ns  65 to 73 ps          39 to 45 ps
-=====  ======  =====  ===================  ===================
+=====  ======  =====  ===================  ==========  ===================  ==========
+Clock  Func    Shift  Insertion at SS      Spread SS   Insertion at FF      Spread FF
+=====  ======  =====  ===================  ==========  ===================  ==========
+clk    1.0 ns  10 ns  196.5 to 252.8 ps    56.3 ps     115.4 to 146.7 ps    31.3 ps
+pclk   5.0 ns  10 ns  78.2 to 98.6 ps      20.4 ps     44.3 to 55.7 ps      11.4 ps
+=====  ======  =====  ===================  ==========  ===================  ==========
+
+Without the derates the spread of clk is 34.0 ps at SS and 18.3 ps at FF, and
+that of pclk 11.6 ps and 6.4 ps. Sign-off of run 6 puts the mean arrival at
+the registers at 224.8 ps for clk and 88.8 ps for pclk at SS, and at 132.9 ps
+and 50.7 ps at FF. The delay grows with the transition at the pin, as the
+models' tables give.
 
 The models' arcs include this insertion delay. The top level's clock tree
 must reach the macro's clock pins earlier than its own registers by about
-these latencies. The input hold arcs are large and positive for the same
-reason (eq_ready has about 157 ps at SS), and a tree that treats the clock
-pin as an ordinary sink would need hold buffers on every input.
+these latencies. For the same reason most input hold arcs are positive, up
+to +136.2 ps at SS (rx_block[0], falling) in the flat timing of run 6's view
+check, and a tree that treats the clock pin as an ordinary sink would need
+hold buffers on every input.
 
 The macro was closed to the port budgets in the next table. Each delay is
 counted from the mean clock arrival at the macro's port registers, with a
@@ -126,38 +205,55 @@ while the clock-to-output arcs carry none. The top level must derate the
 instance like any other cell and must not exempt it. The model check of
 section 2 was run in that way.
 
-``func.sdc`` and ``shift.sdc`` take ``at_mean_arrival`` from a script of the
-sign-off command, which they source by its absolute path
-``/opt/signoff/sdc.tcl``. A session that reads these files needs that script
-at the same path.
-
-In a trial, flat top-level timing that read the macro's SPEF with ``-path``
-under a wrapper lost some wires of the port nets, which moved the arcs by up
-to 6.2 ps (scan_out[5]). Flat top timing should read the parasitics with the
-macro's port nets joined to the top-level nets that continue them.
+In a trial on a routed database before run 4, flat top-level timing that read
+the macro's SPEF with ``-path`` under a wrapper lost some wires of the port
+nets, which moved the arcs by up to 6.2 ps (scan_out[5]). Flat top timing
+should read the parasitics with the macro's port nets joined to the top-level
+nets that continue them.
 
 4. Power
 ========
 
-The power and drop figures come from sign-off run 3 (run table) at the typical
-corner, with the activity of the sustained workload. Each SRAM carries its
-3 mW of active power on top of what its Liberty view states, and the ten
-SRAMs account for 58.3 mW of the total. The macro is fed from its M9 pins
-alone. The figures rest on the SRAM model and are estimates. They are given in the next table.
+The power and drop figures come from sign-off run 6 at the typical corner
+(0.70 V, 25 C), with the activity of the testbench's sustained workload run
+(28.9 us of simulated time). The activity comes from a simulation without
+cell delays, so glitch power is left out. Each SRAM is counted at what its
+Liberty view gives for the workload plus the 3 mW of active power at which
+the specification's drop limit takes an SRAM. The power of one instance is
+given in the next table.
 
-================================  ===========  ==========
-Figure                            VDD          VSS
-================================  ===========  ==========
-Workload power                    70.3 mW
-SRAMs in the workload power       58.3 mW
-Static drop inside the macro      1.61%        1.52%
-Left for the modem's grid         1.39%        1.48%
-================================  ===========  ==========
+======================================  ==========
+Figure                                  Power
+======================================  ==========
+Workload power                          70.19 mW
+SRAMs, ten                              58.28 mW
+of which the SRAM's Liberty view        28.28 mW
+of which 3 mW added to each SRAM        30.00 mW
+Standard cells                          11.91 mW
+Two instances                           140.4 mW
+======================================  ==========
+
+Of the standard cells, the clock network takes 2.45 mW, the registers
+3.93 mW and the logic 5.53 mW.
+
+The drop analysis takes each instance's power from the same run, so each
+SRAM draws 5.82 to 5.84 mW in it, and the macro is fed from its M9 pins alone
+with ideal supplies there. The drop inside the macro and the share left to
+the modem are given in the next table.
+
+================================  =================  =================
+Figure                            VDD                VSS
+================================  =================  =================
+Static drop inside the macro      1.61% (11.2 mV)    1.56% (10.9 mV)
+Worst point                       H buffer, bank 2   G buffer, bank 3
+Left for the modem's grid         1.39% (9.8 mV)     1.44% (10.1 mV)
+================================  =================  =================
 
 The limit of 3% on each rail is divided between the levels, because their
 drops add. The modem's grid must deliver the supply to the macro's M9 pins
-within the rest, which is about 1.39% of VDD and 1.48% of VSS. The two
-instances together draw about 141 mW.
+within the rest, which is 3% less the macro's own drop: 1.39% of VDD and
+1.44% of VSS. The power and the drop rest on the SRAM model and are
+estimates (section 9).
 
 5. Ordering contract
 ====================
@@ -201,25 +297,72 @@ specification gives each case.
 7. Scan
 =======
 
-The macro has 16 scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the
-``pclk`` flip-flops, so no chain mixes the clocks. The scan flip-flop (SDFH)
-has only an inverted output, and a chain with an odd number of flip-flops
-inverts its data. The scan check traces the chains in the routed netlist and
-shifts a pattern through every chain at 10 ns. It passes with the lengths
-and polarities in the next table.
+The macro has 16 scan chains for the modem's test logic, and chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk``
+flip-flops and shift on ``clk``, and chain 15 holds the ``pclk`` flip-flops
+and shifts on ``pclk``, so no chain mixes the clocks. The scan ports of
+chains 0 to 14 are timed against ``clk`` and those of chain 15 against
+``pclk`` (section 3). The scan_in pins lie together at the west end of the
+north edge (x from 2.0 to 2.8 um) and the scan_out pins at x = 110.7 to
+114.0 um, on M5 and M7.
 
-===========================================  =====  ===========  ========
-Chains                                       Clock  Flip-flops   Inverts
-===========================================  =====  ===========  ========
-0, 2, 3, 6, 8, 10, 11, 14                    clk    483          yes
-1, 4, 5, 7, 9, 12, 13                        clk    482          no
-15                                           pclk   141          yes
-===========================================  =====  ===========  ========
+The scan flip-flop (SDFH) has only an inverted output, so the data inverts
+at every flip-flop of a chain. Repair also left inverters on the scan path
+of every chain, some of them shared with the logic. A bit that enters at
+``scan_in[i]`` is inverted once at each flip-flop and once at each inverter,
+and a chain inverts from pin to pin when that count is odd. The scan check
+traced the chains in the routed netlist of run 6 and shifted a pattern
+through every chain at 10 ns. The chains of run 6 are given in the next
+table, with the inverters on each scan path outside the flip-flops.
 
-``scan_en`` is 1 in the shift mode and must be 0 in the functional mode. It
-also opens every clock gate. Both modes treat it as a constant, so it is not
-timed as a signal and should change only while the clocks are stopped.
+=====  =====  ==========  =========  =================
+Chain  Clock  Flip-flops  Inverters  scan_out inverted
+=====  =====  ==========  =========  =================
+0      clk    483         6          yes
+1      clk    482         10         no
+2      clk    483         6          yes
+3      clk    483         16         yes
+4      clk    482         2          no
+5      clk    482         24         no
+6      clk    483         13         no
+7      clk    482         4          no
+8      clk    483         14         yes
+9      clk    482         6          no
+10     clk    483         28         yes
+11     clk    483         20         yes
+12     clk    482         10         no
+13     clk    482         12         no
+14     clk    483         2          yes
+15     pclk   141         2          yes
+=====  =====  ==========  =========  =================
+
+A rebuild of the layout can change the inverters, so the test patterns take
+the inversion of each stage from the routed netlist that is handed over.
+
+``scan_en`` is 1 in the shift mode and must be 0 in the functional mode,
+whose constraints hold it at 0. It also opens every clock gate. In the shift
+mode it is timed as an input of ``clk`` with the port budget of 3 ns at
+10 ns, to the 7,379 scan enables and the 96 clock gate test enables (7,475
+endpoints). Sign-off of run 6 gives the slack of these paths in the next
+table, with the transitions measured on its routed database and parasitics
+with the shift constraints at each corner alone.
+
+===========================================  =============  =============
+Figure                                       SS             FF
+===========================================  =============  =============
+Worst setup slack                            +6,539 ps      +6,711 ps
+Worst hold slack                             +60.2 ps       +39.8 ps
+Worst transition at a scan enable            151.6 ps       84.5 ps
+Worst transition at a clock gate enable      130.0 ps       77.0 ps
+===========================================  =============  =============
+
+The worst setup path ends at the test enable of ``u_apb_regs.u_read_gate``
+at both corners, and the worst hold path at a scan enable in lane 0 of the
+filter engine. The transitions stay under the library limit of 320 ps. The
+top level can therefore drive ``scan_en`` up to about 6.5 ns later than its
+3 ns budget at SS, and change it as early as the clock arrival at the
+macro's registers (a minimum input delay of 0) with 39.8 ps of hold slack
+left at FF.
 
 8. Latency and throughput
 =========================
@@ -237,9 +380,34 @@ Offset   Register         Value  Meaning
 0x03C    LANES            3      complex lanes of the filter engine
 =======  ===============  =====  ======================================================
 
-In the testbench's workload run, with H offered every cycle, the 273
-estimates of a slot take 18,630 cycles (18.6 us) from the first column
+In the testbench's workload run of sign-off run 6, with H offered every cycle,
+the 273 estimates of a slot take 18,630 cycles (18.6 us) from the first column
 accepted to the last row written. The vector link takes one vector every 8
-cycles, and each output is offered 13 cycles after its vector is accepted
-when the output link is free. While a vector waits for a pending estimate,
+cycles, and each output is offered 13 cycles after its vector is accepted when
+the output link is free. While a vector waits for a pending estimate,
 ``rx_ready`` is 0, which holds back the vectors of every block behind it.
+
+9. Figures that are estimates
+=============================
+
+The SRAM (``fakeram_256x128``) is an abstract. Its LEF gives the outline and
+pins, the GDS holds it as a black box of those pins, and its Liberty view is
+a typical one, which the slow and fast corners share with a derate of 10%
+each way. The figures that rest on it are estimates, as the next table gives.
+
+=====================================  ======================  ==========================================
+Figure                                 Given in                Basis
+=====================================  ======================  ==========================================
+Workload power and the SRAM share      section 4               the typical view's SRAM power plus 3 mW
+                                                               for each SRAM
+Static drop and the share left to      section 4               the SRAM currents of that power, drawn at
+the modem                                                      the SRAM supply pins of the LEF
+Setup and hold of every path to or     block specification,    the typical view at SS and FF, with a
+from an SRAM (stages E1, A2 and A3)    section 11              derate of 10%
+DRC and LVS over the SRAMs             section 2               a black box with the LEF pins, nothing
+                                                               inside it checked
+=====================================  ======================  ==========================================
+
+The timing models' arcs start or end at the macro's port registers and pass
+through no SRAM, and the outline, pins and supply straps come from the
+layout itself, so these figures do not rest on the SRAM model.

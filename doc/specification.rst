@@ -1031,21 +1031,22 @@ keeps its per-block state and counters and stops accepting on both links.
 
 The macro is a rectangle of 1.5:1, long from west to east. The ten SRAMs
 stand in one row along the south edge, and the logic fills a band of about
-77 um above them, in the order of the data flow. The H port and sequencer
+74.5 um above them, in the order of the data flow. The H port and sequencer
 lie over the H buffer, the filter engine in the middle and the apply unit
-over the G buffer. Figures in this section are for LANES = 3 and come from
-the first placement run at LANES = 3 (runs table).
+over the G buffer. Figures in this section are for LANES = 3. Where a
+paragraph names no other source, they come from run 6 (runs table), its
+sign-off report and its routed database.
 
 14.1 Outline
 ------------
 
-The core is sized from the synthesis at LANES = 3 so that cells, taps and
-SRAMs fill 56% of it on the routed design. The synthesized netlist holds
-46,697 cells, of which 7,379 are registers and ten are SRAMs. The scan
-flip-flops are counted as they are, since the 7,379 flip-flops of this
-design make scan cost 8% of the cell area rather than 5%. The clock tree,
-timing repair and hold buffers are allowed 15% of the synthesized cell area.
-The derivation is given in the next table.
+The first outline was sized from the synthesis at LANES = 3 so that cells,
+taps and SRAMs would fill 56% of the core on the routed design. The
+synthesized netlist holds 46,697 cells, of which 7,379 are registers and ten
+are SRAMs. The scan flip-flops are counted as they are, since the 7,379
+flip-flops of this design make scan cost 8% of the cell area rather than 5%.
+The clock tree, timing repair and hold buffers were allowed 15% of the
+synthesized cell area. This first estimate is given in the next table.
 
 =====================================  =============  ================================
 Item                                   Area (um2)     Basis
@@ -1059,21 +1060,45 @@ Total on the routed design             22,410
 Core at 56%                            40,018
 =====================================  =============  ================================
 
-The core is made of whole rows and sites, which puts it 0.2% above the
-target, and the die adds a margin of 1.08 um on each side. The outline is
-given in the next table.
+That estimate gave a core of 245.052 x 163.620 um (4,538 sites, 606 rows)
+and a die of 247.212 x 165.780 um, which the routed design of run 4 filled
+to 55.21%.
+
+Once the chains were ordered by leaf clock net and the hold delay cells were
+freed for hold repair (section 14.5), the routed design needed 402 hold
+buffers in place of 3,877, and the 15% allowance no longer applied. The
+outline now comes from the routed area measured on a design with that hold
+repair. The routed area of run 6 is given in the next table, with fill and
+decap cells left out.
+
+=====================================  =============  ================================
+Item                                   Area (um2)     Basis
+=====================================  =============  ================================
+Standard cells                         7,624.8        51,362 cells
+Taps and end caps                      183.2          6,283 cells
+SRAMs                                  14,044.8       10 of 16.72 x 84 um
+Total on the routed design             21,852.8
+Core at 56%                            39,022.8
+=====================================  =============  ================================
+
+The die is kept at exactly 1.5:1, with a margin of 1.08 um on each side. In
+whole rows (0.27 um) and sites (0.054 um) this needs an even number of rows,
+because a core of n rows is then 7.5 n + 20 sites wide. Of the even row
+counts, 596 comes nearest to 56%, with a core 0.02% below the target area.
+The outline is given in the next table.
 
 =====================  =====================================  ==================
 Outline                Size                                   Area (um2)
 =====================  =====================================  ==================
-Core                   245.052 x 163.620 um (4,538 sites,     40,095
-                       606 rows)
-Die                    247.212 x 165.780 um, aspect 1.491     40,983
+Core                   242.46 x 160.92 um (4,490 sites,       39,016.7
+                       596 rows)
+Die                    244.62 x 163.08 um, aspect 1.500       39,892.6
 =====================  =====================================  ==================
 
-The placed design fills 54.4% of the core, and placement repair leaves a
-worst slack of +39.9 ps at SS with ideal clocks. The clock tree and hold
-buffers take the utilization to about 56% once routed.
+The placed design of run 6 fills 55.7% of the core (21,749 um2), and
+placement repair leaves +112.8 ps of setup slack at SS with ideal clocks.
+The clock tree and the hold buffers take the routed design to 56.01%, the
+utilization of run 6's sign-off report.
 
 14.2 SRAM row
 -------------
@@ -1082,50 +1107,59 @@ The SRAMs stand flush with the south edge of the core as five pairs, each
 pair with a channel of 10 um between its two SRAMs and the pairs back to back.
 The H buffer takes the west half and the G buffer the east half, so the middle
 pair holds H4 and G0. The width left over is split between the west and east
-ends (13.88 and 13.97 um). The LEF of the SRAM has every pin on its west
+ends (12.58 and 12.68 um). The LEF of the SRAM has every pin on its west
 edge, with the read data in the lowest 36.6 um. The west SRAM of each pair is
 turned by 180 degrees and the east SRAM is mirrored about the horizontal axis
 (R180 and MX), so that both pin edges face the channel and the read data lie
 in the upper part, next to the logic band. The write data lie in the middle,
 and the address, enables and clock in the lowest 5.6 um. The place of each
-SRAM is given in the next table, with x as the west edge in die coordinates.
+SRAM in the routed database of run 6 is given in the next table, with x as
+the west edge in die coordinates. Every SRAM sits at y = 1.08 um.
 
 ========  ===========  ========================  ============
 SRAM      x (um)       Buffer and bank           Orientation
 ========  ===========  ========================  ============
-H0        14.958       H buffer, bank 0          R180
-H1        41.678       H buffer, bank 1          MX
-H2        58.398       H buffer, bank 2          R180
-H3        85.118       H buffer, bank 3          MX
-H4        101.838      H buffer, bank 4          R180
-G0        128.558      G buffer, bank 0          MX
-G1        145.278      G buffer, bank 1          R180
-G2        171.998      G buffer, bank 2          MX
-G3        188.718      G buffer, bank 3          R180
-G4        215.438      G buffer, bank 4          MX
+H0        13.662       H buffer, bank 0          R180
+H1        40.382       H buffer, bank 1          MX
+H2        57.102       H buffer, bank 2          R180
+H3        83.822       H buffer, bank 3          MX
+H4        100.542      H buffer, bank 4          R180
+G0        127.262      G buffer, bank 0          MX
+G1        143.982      G buffer, bank 1          R180
+G2        170.702      G buffer, bank 2          MX
+G3        187.422      G buffer, bank 3          R180
+G4        214.142      G buffer, bank 4          MX
 ========  ===========  ========================  ============
 
-Rows start 2.16 um above the SRAMs and 1.08 um beside them. The channels keep
+Rows start 2.16 um above the SRAMs and 1.08 um beside them. On the row grid
+the first full-width row lies at y = 87.48 um, and the 276 rows from there
+to the top of the core form the logic band (74.52 um). The channels keep
 their rows, because the address and clock pins lie 80 um below the logic band
 and need their drivers, clock buffers and hold buffers close by. A channel row
-is 7.84 um long and takes its taps as end caps at both ends. A soft placement
-blockage over each channel keeps the logic of global placement out, and only
-repair and later steps put cells there.
+is 144 or 145 sites (7.78 or 7.83 um) long and takes its taps as end caps at
+both ends. A soft placement blockage over each channel keeps the logic of
+global placement out, and only repair and later steps put cells there.
 
 14.3 Pins
 ---------
 
-The pins are placed by edge as the next table gives. The pins on the west
-and east edges lie beside the logic band, above the SRAM row. The south edge
-has no pins.
+The pins are placed by edge as the next table gives, with the spans that the
+abstract of run 6 shows in die coordinates. The pins on the west and east
+edges lie beside the logic band, above the SRAM row. The south edge has no
+pins.
 
-=====  ===========================================  =====  ============
-Edge   Ports                                        Pins   Layers
-=====  ===========================================  =====  ============
-West   H link and received vectors                  237    M4, M6
-East   equalized output link                        162    M4, M6
-North  clocks, resets, APB, scan_en, scan ports     118    M5, M7
-=====  ===========================================  =====  ============
+=====  ===========================================  =====  ============  =======================
+Edge   Ports                                        Pins   Layers        Span (um)
+=====  ===========================================  =====  ============  =======================
+West   H link and received vectors                  237    M4, M6        y from 87.26 to 161.02
+East   equalized output link                        162    M4, M6        y from 91.78 to 120.12
+North  clocks, resets, APB, scan_en, scan ports     118    M5, M7        x from 2.02 to 242.52
+=====  ===========================================  =====  ============  =======================
+
+On the north edge, pclk, presetn, rst_n and the APB control pins lie between
+x = 138.0 and 143.2 um, clk at x = 155.44 um and scan_en at x = 111.66 um.
+The APB address and data pins spread over the whole edge. The scan pins are
+given in section 14.5.
 
 14.4 Power grid
 ---------------
@@ -1146,27 +1180,82 @@ M1, M2   horizontal   0.018        rails of the cell rows
 =======  ===========  ===========  ======================================
 
 The vias from M5 to M8 have a cut pitch of 80 nm and those from M8 to M9 of
-114 nm, to keep the cuts at the spacing of the rules. The static drop has not
-been analyzed yet.
+114 nm, to keep the cuts at the spacing of the rules.
+
+The static drop of run 6 is given in the next table. Sign-off feeds each net
+over its M9 pins alone (66 shapes of VDD, 69 of VSS), with ideal supplies
+there, at the typical corner (0.70 V).
+
+=====  ===========  =======  ==========================================
+Net    Drop         mV       Worst point
+=====  ===========  =======  ==========================================
+VDD    1.61%        11.2     H buffer SRAM, bank 2 (65.46, 43.18 um)
+VSS    1.56%        10.9     G buffer SRAM, bank 3 (195.78, 43.18 um)
+=====  ===========  =======  ==========================================
+
+The specification's limit is a static drop within 3% on each rail, with each
+SRAM taken at 3 mW when active, and both rails stay within it. Because the
+drops of the macro and of the modem's grid add, the modem is left 1.39% on
+VDD and 1.44% on VSS (integration notes, section 4).
+
+The power and the drop rest on one basis: the typical corner, the activity
+of the testbench's workload run and the typical-only SRAM model. The power
+check of run 6 gives 70.19 mW, of which the ten SRAMs take 58.28 mW. That
+share is the power that the SRAM's Liberty view gives for the workload, 2.82
+to 2.84 mW for each SRAM (28.28 mW for the ten), plus the 3 mW of the limit,
+which sign-off adds to every SRAM instance (30 mW for the ten). The drop
+analysis takes each instance's power from that same power run, so it loads
+each SRAM with 5.82 to 5.84 mW, the Liberty figure and the 3 mW together,
+and not with the 3 mW alone. The drop is therefore taken with about twice the
+SRAM power that the limit names, and the worst point of each rail lies at an
+SRAM. The drop with each SRAM at 3 mW alone was not analyzed. Both figures
+are estimates, because the SRAM model has a typical view only.
 
 14.5 Scan
 ---------
 
 Each flip-flop is replaced by its SDFH scan twin after the floorplan, under
-its own name, and the chains are stitched by location after global
-placement. The 141 flip-flops of pclk form chain 15 (scan_in[15] to
-scan_out[15]), and the flip-flops of clk fill chains 0 to 14 with 482 or 483
-each. The clk flip-flops are cut into 15 stripes of equal length from west to
-east. A chain runs down the west half of its stripe and up the east half, so
-that both of its ends lie near the north edge, and the chains take their pins
-in the same west to east order. The first stage of every synchronizer is
-followed in its chain by its own second stage, so that it drives nothing
-else and never ends a chain. The SDFH has only an inverting output, so the
-data inverts at every stage of a chain.
+its own name. The chains are stitched by location after global placement,
+and each chain is ordered again once the clock tree is built. The 141
+flip-flops of pclk form chain 15 (scan_in[15] to scan_out[15]), and the
+flip-flops of clk fill chains 0 to 14 with 482 or 483 each. The clk
+flip-flops are cut into 15 stripes of equal length from west to east. A chain
+runs down the west half of its stripe and up the east half, so that both of
+its ends lie near the north edge, and the stripes take the chains in the
+west to east order of their scan_in pins. The first stage of every
+synchronizer is followed in its chain by its own second stage, so that it
+drives nothing else and never ends a chain. The SDFH has only an inverting
+output, so the data inverts at every stage of a chain. The inversion of each
+chain from pin to pin is given in the integration notes (section 7).
+
+The two pins of each clk chain are held to the span of its stripe on the
+north edge, one fifteenth of the core width for each chain from west to east.
+Without that constraint the pin placer, which places the pins before any
+cell, put all 16 scan_in pins together at the west end of the north edge and
+all scan_out pins near its middle (run 6), so that most chains ran to their
+pins over long wires. The pins of chain 15 are free on the north edge.
+
+Once the clock tree is built, each chain keeps its flip-flops and its pins
+but is ordered by leaf clock net. The flip-flops on one leaf net follow each
+other, and the leaf groups keep the west-down, east-up order of the stripe.
+Neighbours on one leaf net see a few ps of skew, which the clock-to-output
+delay of the SDFH covers at FF with 10 ps or more to spare. In the placement
+order, 69% of the scan connections joined flip-flops on different leaf nets,
+and hold repair put some 3,000 buffers on the scan inputs. The hold delay
+cells of the library (HB1xp67 to HB4xp67) serve hold repair alone.
+
+The routed netlist of run 6 holds 402 hold buffers (instances named ``hold*``),
+322 from hold repair after the clock tree and 80 from the ECO stage, against
+3,877 in run 4. Of them, 307 are hold delay cells and 95 are buffers. Traced
+through their strings, 120 end at scan inputs, 195 at flip-flop data inputs,
+55 at SRAM inputs and 32 at other gates.
 
 scan_en drives a tree of BUFx4f buffers built by location, with at most 24
 loads on each buffer. The tree has 323 buffers at the leaves, 16 above them
-and one at the root.
+and one at the root, and reaches the 7,379 scan enables and the 96 clock gate
+test enables. Timing repair resizes the buffers, and in run 6 the root is a
+BUFx12f and the leaves range from BUFx2 to BUFx16f. The shift mode times the
+tree against the shift clock (integration notes, section 7).
 
 14.6 Clock gating
 -----------------
@@ -1181,9 +1270,10 @@ the free-running clock.
 -----------------------
 
 Cells come from the LVT, SLVT and RVT libraries, and flip-flops from LVT
-alone. SLVT takes 3,943 of 46,687 synthesized cells (8.4%) and 5,110 of
-50,393 placed cells (10.1%), against a limit of 35%. Placed cells leave out
-taps and SRAMs. The floorplan check measures the share on the placed design.
+alone. SLVT takes 3,943 of 46,687 synthesized cells (8.4%) and, by the
+routed floorplan check of run 6, 5,256 of 51,362 routed cells (10.2%),
+against a limit of 35%. Both counts leave out taps, fill and SRAMs. The
+floorplan check measures the share on the placed and on the routed design.
 
 15. Accuracy
 ============
@@ -1291,3 +1381,9 @@ random cases at 30 dB equal those of the double-precision detector (the
 model reaches 95.07%, 18254 of 19200), and when every padded row and symbol
 is exactly zero with no saturated reciprocal counted. The bench fails
 otherwise.
+
+The figure of 95.0% lies 0.07 points under the model's own result. It is a
+regression bar taken from that result, so that a change to the arithmetic
+that costs agreement fails the bench, and it derives from no stated
+requirement. The arithmetic is specified bit-exact against the model
+(sections 3 to 6), and no accuracy against double precision is specified.
