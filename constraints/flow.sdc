@@ -23,15 +23,3 @@ unset_case_analysis [get_ports scan_en]
 # slack than the router's parasitics, so the layout keeps that much more
 # hold uncertainty at the SRAM clock pins
 set_clock_uncertainty -hold 16 [get_pins *.u_sram.u_ram/clk]
-
-# ------------------------------------------------------------------------------
-# Input ports
-# ------------------------------------------------------------------------------
-
-# The layout times both corners in one session, where the port delays count
-# from the register nearest the mean arrival of both, while sign-off takes
-# each corner's own. Input hold at FF came out 2 ps lower in sign-off, so the
-# layout asks 5 ps more of every input.
-set_input_delay {*}$core -min -5 [get_ports {h_valid h_data[*] rx_valid rx_data[*] rx_block[*]}]
-set_input_delay {*}$core -min -5 $core_inputs
-set_input_delay {*}$apb  -min -5 $apb_inputs

@@ -103,26 +103,9 @@ foreach channel $channels {
 
 set west_pins [get_ports $west_ports]
 set east_pins [get_ports $east_ports]
-
-# The chains of clk are cut into stripes of the core from west to east, so
-# the two pins of each chain are held to its stripe's span of the north edge.
-# The pin placer would otherwise put all scan pins together, since nothing
-# drives or reads them yet.
-set scan_pins {}
-set stripe_width [expr {$core_width / ($scan_chains - 1)}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  if {$chain == $scan_apb_chain} continue
-  set stripe [expr {$chain < $scan_apb_chain ? $chain : $chain - 1}]
-  set left   [format %.3f [expr {$core_left + $stripe * $stripe_width}]]
-  set right  [format %.3f [expr {$left + $stripe_width}]]
-  set pins   [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
-  set_io_pin_constraint -pin_names $pins -region top:$left-$right
-  lappend scan_pins {*}$pins
-}
-
 set north_pins {}
 foreach port [get_ports *] {
-  if {$port ni $west_pins && $port ni $east_pins && $port ni $scan_pins} {
+  if {$port ni $west_pins && $port ni $east_pins} {
     lappend north_pins $port
   }
 }
