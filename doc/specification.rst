@@ -1228,12 +1228,14 @@ drives nothing else and never ends a chain. The SDFH has only an inverting
 output, so the data inverts at every stage of a chain. The inversion of each
 chain from pin to pin is given in the integration notes (section 7).
 
-The two pins of each clk chain are held to the span of its stripe on the
-north edge, one fifteenth of the core width for each chain from west to east.
-Without that constraint the pin placer, which places the pins before any
-cell, put all 16 scan_in pins together at the west end of the north edge and
-all scan_out pins near its middle (run 6), so that most chains ran to their
-pins over long wires. The pins of chain 15 are free on the north edge.
+The pin placer places the pins at the floorplan, before any cell, and does
+not spread the scan pins along the stripes. It puts all 16 scan_in pins
+together at the west end of the north edge (x from 2.0 to 2.8 um) and all
+scan_out pins at x = 110.7 to 114.0 um, so that most chains reach their pins
+over long wires. This is a known weakness of the floorplan. Holding each
+chain's pins to its stripe (run 7) moved the placement enough that the
+routed stage spread rose to 263.3 ps, above the 250 ps of the stage balance,
+so the pins were left where the placer puts them.
 
 Once the clock tree is built, each chain keeps its flip-flops and its pins
 but is ordered by leaf clock net. The flip-flops on one leaf net follow each
