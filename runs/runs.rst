@@ -25,10 +25,13 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 4    placement margin 80 ps          sign-off   +43.6   0        +4.4  0         0    7,907  55.21%  54,935
 5    leaf-net chains, 56% outline    sign-off   +42.8   0        +5.0  0         0    7,631  56.02%  51,439
 6    chain order fixed               sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
+7    scan pins held to stripes       sign-off   +50.4   0        +5.1  0         0    7,643  n/a     n/a
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number. The
 DRC count is that of sign-off's deck on the windows that it checks, beyond
 the rules that stock blocks break too. Run 5 met timing and DRC but failed
 equivalence and gate simulation of the routed netlist, because the chain
-order step moved a repair inverter that also drove logic.
+order step moved a repair inverter that also drove logic. Run 7 passed every
+sign-off check but the faults check, since the own stage checks failed on the
+clean design (routed stage spread 263.3 ps), and was reverted.
