@@ -12,7 +12,9 @@ Fuzhou-MMSE integration notes
 
 ``fuzhou_mmse`` is a hard macro of 244.62 x 163.08 um (39,893 um2, aspect
 1.500), of which the modem places two instances, one for each 100 MHz
-carrier. The ten SRAMs lie along the south edge and the logic in a band above
+carrier. These notes describe release 1.0. Their figures come from run 6,
+whose routed database the release run (run 8) rebuilt byte for byte, so they
+are the figures of the released views. The ten SRAMs lie along the south edge and the logic in a band above
 them. The west and east pins sit beside that band, and the south edge has
 none. The pins are placed by edge as the next table gives, with their spans
 in macro coordinates as the abstract of run 6 gives them.

@@ -1035,7 +1035,8 @@ stand in one row along the south edge, and the logic fills a band of about
 lie over the H buffer, the filter engine in the middle and the apply unit
 over the G buffer. Figures in this section are for LANES = 3. Where a
 paragraph names no other source, they come from run 6 (runs table), its
-sign-off report and its routed database.
+sign-off report and its routed database, which the release run (run 8)
+rebuilt byte for byte.
 
 14.1 Outline
 ------------

@@ -25,7 +25,8 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 4    placement margin 80 ps          sign-off   +43.6   0        +4.4  0         0    7,907  55.21%  54,935
 5    leaf-net chains, 56% outline    sign-off   +42.8   0        +5.0  0         0    7,631  56.02%  51,439
 6    chain order fixed               sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
-7    scan pins held to stripes       sign-off   +50.4   0        +5.1  0         0    7,643  n/a     n/a
+7    scan pins held to stripes       sign-off   +50.4   0        +5.1  0         0    7,643  56.06%  51,370
+8    release 1.0, fresh clone        sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number. The

@@ -11,12 +11,25 @@ Liberty at SS and FF) are in `views/`.
 
 ![layout](doc/layout.png)
 
+## Release
+
+Release 1.0 is tagged `v1.0`. Its figures come from run 8 in `runs/`, made
+from a fresh clone of commit a45ce02 with an empty build folder: `make
+signoff` gave SIGNOFF PASS with every own check passing, and `signoff run
+signoff/fuzhou_mmse.toml --release` gave SIGNOFF PASS with nothing open.
+Later commits up to the tag change documents and run records only. The
+release rebuilt the routed database of run 6 byte for byte, so the figures
+of run 6 in the documents are those of the release. The hand-off is the GDS,
+the LEF and the Liberty models at SS and FF (`views/`, rebuilt by `make
+views`), the written constraint views, the block specification, the model
+(`model/`) and the stage slack report (`doc/stage_slack.rst`).
+
 ## Targets and results
 
 The table compares the targets of the requirements with the figures of the
-last full sign-off run (run 6 in `runs/`), made on the RTL of commit 4f120df
-with the flow, constraints and checks of commit 3d3c3d1. Figures that rest on
-the typical-only SRAM model are estimates.
+release run (run 8 in `runs/`, equal to run 6), made on the RTL of commit
+4f120df with the flow, constraints and checks of commit a45ce02. Figures that
+rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -41,24 +54,28 @@ the typical-only SRAM model are estimates.
 
 ## Status
 
-Run 6 of the complete sign-off command gave SIGNOFF PASS: 30 checks passed
-(timing in both modes at SS, TT and FF, clocks, electrical rules, routing,
-placement, grid, power, static drop, DRC, LVS, equivalence, gate simulation,
-bench, coverage, mutants, crossings, the rebuilt views, the goals and the
-planted faults of the own checks) and 4 were not applicable. The project's
-own checks pass on the same routed database: stage slack and clock insertion
+Closed: the release run of the complete sign-off command gave SIGNOFF PASS
+with 31 checks passed (timing in both modes at SS, TT and FF, clocks,
+electrical rules, routing, placement, grid, power, static drop, DRC, LVS,
+equivalence, gate simulation, bench, coverage, mutants, crossings, the
+rebuilt views, the goals, the planted faults of the own checks and the
+recorded figures) and 3 not applicable, and passed again under the release
+bars. The project's own checks pass on the same routed database: stage slack and clock insertion
 (`doc/stage_slack.rst`), floorplan and scan targets, the scan shift through
 all 16 chains, the four-state reset simulation on the RTL and the routed
 netlist, the comparison of the hand-off Liberty models with flat timing, and
 the comparison of the written constraint views with the source constraints.
 Each own check is seen to fail on a planted fault (`signoff/faults.toml`).
 
-`signoff/pending` is empty. On the synthesized netlist four datapath stages
-lie up to 18.5 ps above the 850 ps bound of their windows. The block
-specification (section 11) treats those figures as a prediction, and the
-placed design holds every stage inside its window. Two mutants survive that
-no port can show (run 4 record). The DRC deck ran on 85 of the 425 windows
-of the die.
+`signoff/pending` is empty. Open or left out, with their reasons in the run
+records: on the synthesized netlist four datapath stages lie up to 18.5 ps
+above the 850 ps bound of their windows, which the block specification
+(section 11) treats as a prediction, while the placed design holds every
+stage inside its window. Two mutants survive that no port can show (run 4
+record). The DRC deck checks a draw of windows of the die in each run (run 8
+record). The SRAMs are black boxes in DRC and LVS. The scan pins sit in two
+clusters on the north edge, because holding them to their chains' stripes
+broke the stage balance (run 7 record).
 
 RTL freeze is declared at commit 4f120df. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
