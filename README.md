@@ -17,12 +17,12 @@ Release 1.0 is tagged `v1.0`. Its figures come from run 8 in `runs/`, made
 from a fresh clone of commit a45ce02 with an empty build folder: `make
 signoff` gave SIGNOFF PASS with every own check passing, and `signoff run
 signoff/fuzhou_mmse.toml --release` gave SIGNOFF PASS with nothing open.
-Later commits up to the tag change documents and run records only. The
-release rebuilt the routed database of run 6 byte for byte, so the figures
-of run 6 in the documents are those of the release. The hand-off is the GDS,
-the LEF and the Liberty models at SS and FF (`views/`, rebuilt by `make
-views`), the written constraint views, the block specification, the model
-(`model/`) and the stage slack report (`doc/stage_slack.rst`).
+Later commits up to the tag change documents, run records and tool notes
+only. The release rebuilt the routed database of run 6 byte for byte, so the
+figures of run 6 in the documents are those of the release. The hand-off is
+the GDS, the LEF and the Liberty models at SS and FF (`views/`, rebuilt by
+`make views`), the written constraint views, the block specification, the
+model (`model/`) and the stage slack report (`doc/stage_slack.rst`).
 
 ## Targets and results
 
