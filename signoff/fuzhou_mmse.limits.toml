@@ -93,6 +93,11 @@ load_ff = 10.0
 figure = "die_area_um2"
 max    = 40450
 
+# Workload power at TT for release 1.1, with the SRAM clocks gated
+[[goal]]
+figure = "power_mw"
+max    = 50
+
 [[goal]]
 figure = "die_aspect"
 value  = "die_width_um / die_height_um"
