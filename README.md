@@ -43,7 +43,10 @@ rest on the typical-only SRAM model are estimates.
 | Placed cells | about 50,000 | 51,362 (46,687 synthesized, 402 hold buffers) | met within 3% |
 | SLVT share | at most 35% of cells | 10.2% | met |
 | Static IR drop, each rail | at most 3% | VDD 1.61%, VSS 1.56% (estimate) | met |
-| Power, workload at TT | none | 70.2 mW, of it 58.3 mW SRAMs (estimate) | recorded |
+| Power, workload at TT | none | 70.2 mW in all (estimate; run 9 in `runs/`) | recorded |
+| of it SRAMs, by their Liberty view | | 28.28 mW, 26.90 mW of it the clock pins | recorded |
+| of it SRAMs, added by sign-off | 3 mW per SRAM | 30.00 mW | recorded |
+| of it standard cells | | 11.91 mW (clock network 2.45, registers 3.93, logic 5.53) | recorded |
 | Filter latency | at most 160 cycles | 130 (register), 131 at the ports | met |
 | Apply latency | at most 24 cycles | 13 | met |
 | Slot of 273 blocks | at most 50 us | 18,630 cycles (18.6 us) | met |
