@@ -266,7 +266,7 @@ check_scan: $(CELL_MODELS)
 	@grep -q "^scan: pass" $(CHECKS)/scan/sim.log
 
 check_reset_x:
-	$(call simulate,$(CHECKS)/reset_x,fzm_reset_x_tb,$(RTL) tb/models/*.sv tests/reset_x/fzm_reset_x_tb.sv,)
+	$(call simulate,$(CHECKS)/reset_x,fzm_reset_x_tb,$(RTL) tb/models/*.sv tests/models/*.sv tests/reset_x/fzm_reset_x_tb.sv,)
 	@grep "^reset_x:" $(CHECKS)/reset_x/sim.log
 	@grep -q "^reset_x: pass" $(CHECKS)/reset_x/sim.log
 

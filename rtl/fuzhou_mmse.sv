@@ -189,6 +189,7 @@ module fuzhou_mmse
   fzm_h_buffer u_h_buffer (
     .clk         (clk),
     .rst_n       (rst_h_buffer_n),
+    .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_write    (wr_write),
     .wr_rollback (wr_rollback),
@@ -257,6 +258,7 @@ module fuzhou_mmse
   fzm_g_buffer u_g_buffer (
     .clk        (clk),
     .rst_n      (rst_g_buffer_n),
+    .scan_en    (scan_en),
     .g_wr_valid (g_wr_valid),
     .g_wr_ready (g_wr_ready),
     .g_wr_block (g_wr_block),

@@ -8,6 +8,7 @@ module fzm_g_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Engine writes
   input  logic                   g_wr_valid,
@@ -56,12 +57,13 @@ module fzm_g_buffer
     assign write_here = write_fire & (write_bank == 3'(b));
 
     fzm_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (bank_read[b] | write_here),
-      .we    (~bank_read[b]),
-      .addr  (bank_read[b] ? g_rd_addr : write_addr),
-      .wdata (g_wr_data),
-      .rdata (bank_data[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_read[b] | write_here),
+      .we      (~bank_read[b]),
+      .addr    (bank_read[b] ? g_rd_addr : write_addr),
+      .wdata   (g_wr_data),
+      .rdata   (bank_data[b])
     );
   end
 

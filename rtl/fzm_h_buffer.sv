@@ -7,6 +7,7 @@ module fzm_h_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 wr_valid,
   input  logic                 wr_write,
@@ -174,12 +175,13 @@ module fzm_h_buffer
                              : (write_accept & (write_address[HB_ADDR_W-1:BANK_ADDR_W] == 3'(bank)));
 
     fzm_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (bank_enable[bank]),
-      .we    (write_accept),
-      .addr  (bank_address),
-      .wdata (wr_data),
-      .rdata (bank_data[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_enable[bank]),
+      .we      (write_accept),
+      .addr    (bank_address),
+      .wdata   (wr_data),
+      .rdata   (bank_data[bank])
     );
   end
 
