@@ -91,6 +91,76 @@ tapcell -distance $tap_distance \
   -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
 
+# ------------------------------------------------------------------------------
+# SRAM clock gates
+# ------------------------------------------------------------------------------
+
+# Each SRAM's clock pin lies at the south end of its channel, some 86 um below
+# the logic band, and is driven by the SRAM's own clock gate alone. The gate
+# is found as the driver of that pin, placed in the channel row that holds the
+# pin, against the tap on the SRAM's side, and fixed as the SRAMs are, so that
+# its output net is a few microns long.
+set ram_gates {}
+foreach name $rams {
+  set ram  [$block findInst $name]
+  set pin  [$ram findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match $ram_gate_master [[$gate getMaster] getName]]} {
+    error "the clock pin of SRAM $name is not driven by its clock gate"
+  }
+  if {[llength [[$pin getNet] getITerms]] != 2} {
+    error "the clock gate of SRAM $name drives more than the SRAM"
+  }
+
+  set pin_box [$pin getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set ram_box [$ram getBBox]
+  set west    [expr {2 * $pin_x > [$ram_box xMin] + [$ram_box xMax]}]
+
+  # The row piece of the channel that holds the pin, and its taps
+  set piece ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] &&
+        [$box xMin] >= [expr {$west ? [$ram_box xMax] : [$ram_box xMin] - round($ram_channel * $dbu)}] &&
+        [$box xMax] <= [expr {$west ? [$ram_box xMax] + round($ram_channel * $dbu) : [$ram_box xMin]}]} {
+      set piece $row
+    }
+  }
+  if {$piece eq ""} {
+    error "no channel row beside the clock pin of SRAM $name"
+  }
+  set row_box [$piece getBBox]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
+      lappend taps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set taps [lsort -integer -index 0 $taps]
+  set width [[$gate getMaster] getWidth]
+  if {$west} {
+    set x [lindex $taps 0 1]
+  } else {
+    set x [expr {[lindex $taps end 0] - $width}]
+  }
+  $gate setOrient     [$piece getOrient]
+  $gate setLocation   $x [$row_box yMin]
+  $gate setPlacementStatus FIRM
+  lappend ram_gates [$gate getName]
+  puts [format "floorplan: clock gate %s of %s at (%.3f, %.3f), pin at (%.3f, %.3f)" \
+    [$gate getName] $name [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}] \
+    [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+}
+
 # A soft blockage keeps the global placer's logic out of the channels
 set ram_top [expr {$core_bottom + $ram_height + $ram_halo_y}]
 foreach channel $channels {

@@ -146,6 +146,9 @@ set ram_channel    10.0
 set ram_halo_x     1.08
 set ram_halo_y     2.16
 
+# Each SRAM's clock gate, placed beside its clock pin
+set ram_gate_master ICGx4_ASAP7_75t_L
+
 # Pins by edge, the rest north
 set west_ports     {h_* rx_*}
 set east_ports     {eq_*}

@@ -127,6 +127,49 @@ foreach entry $rams {
 check [expr {[llength $row_faults] == 0}] \
   "SRAMs flush south in pairs (R180, MX) with 8 to 12 um channels, H west and G east [lrange $row_faults 0 3]"
 
+# Each SRAM's clock pin is driven by its own clock gate alone, which stands
+# fixed in the channel beside the pin, so that the gated net is a few microns
+# long: the gate's box lies within 3 um of the pin in each direction, and on
+# the pin's side of the SRAM.
+set gate_faults {}
+set gates_found 0
+foreach entry $rams {
+  set ram  [lindex $entry 1]
+  set name [$ram getName]
+  set pin  [$ram findITerm clk]
+  set net  [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match $ram_gate_master [[$gate getMaster] getName]]} {
+    lappend gate_faults "$name has no clock gate of its own"
+    continue
+  }
+  incr gates_found
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    lappend gate_faults "[$gate getName] drives more than $name"
+  }
+  if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend gate_faults "[$gate getName] not fixed"
+  }
+  set pin_box  [$pin getBBox]
+  set gate_box [$gate getBBox]
+  set ram_box  [$ram getBBox]
+  set dx [expr {max(0, [$gate_box xMin] - [$pin_box xMax], [$pin_box xMin] - [$gate_box xMax])}]
+  set dy [expr {max(0, [$gate_box yMin] - [$pin_box yMax], [$pin_box yMin] - [$gate_box yMax])}]
+  set pin_east [expr {[$pin_box xMin] + [$pin_box xMax] > [$ram_box xMin] + [$ram_box xMax]}]
+  set outside  [expr {$pin_east ? [$gate_box xMin] >= [$ram_box xMax] : [$gate_box xMax] <= [$ram_box xMin]}]
+  if {[um $dx] > 3 || [um $dy] > 3 || !$outside} {
+    lappend gate_faults [format "%s %.1f um across and %.1f um up from the clock pin of %s" \
+      [$gate getName] [um $dx] [um $dy] $name]
+  }
+}
+check [expr {$gates_found == [llength $rams] && [llength $gate_faults] == 0}] \
+  "$gates_found SRAM clock gates fixed in the channels beside their clock pins [lrange $gate_faults 0 2]"
+
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------

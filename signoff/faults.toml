@@ -32,6 +32,13 @@ says    = "off the south edge"
 needs   = ["build/fuzhou_mmse/place_repair/place_repair.odb"]
 
 [[fault]]
+name    = "moved_ram_gate"
+build   = "make plant_moved_ram_gate"
+command = "make as_built_check_floorplan"
+says    = "um up from the clock pin of"
+needs   = ["build/fuzhou_mmse/place_repair/place_repair.odb"]
+
+[[fault]]
 name    = "west_pin"
 build   = "make plant_west_pin"
 command = "make as_built_check_floorplan_routed"

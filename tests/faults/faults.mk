@@ -5,7 +5,7 @@
 FAULTS        := tests/faults
 FAULT_THREADS ?= 4
 
-PLANTS := plant_slow_stage_placed plant_slow_stage_routed plant_lifted_sram plant_west_pin \
+PLANTS := plant_slow_stage_placed plant_slow_stage_routed plant_lifted_sram plant_moved_ram_gate plant_west_pin \
           plant_cut_chain plant_pslverr_no_reset plant_short_arc
 
 .PHONY: $(PLANTS) as_built_check_stages as_built_check_stages_routed \
@@ -30,6 +30,11 @@ plant_slow_stage_placed plant_slow_stage_routed:
 plant_lifted_sram:
 	@mkdir -p $(BUILD)/logs
 	$(call layout,$(FAULTS)/lift_sram.tcl,$(BUILD)/logs/$@.log)
+	@grep "^fault:" $(BUILD)/logs/$@.log
+
+plant_moved_ram_gate:
+	@mkdir -p $(BUILD)/logs
+	$(call layout,$(FAULTS)/move_ram_gate.tcl,$(BUILD)/logs/$@.log)
 	@grep "^fault:" $(BUILD)/logs/$@.log
 
 plant_west_pin:
