@@ -20,7 +20,7 @@ include tools/tools.mk
 export BUILD_DIR    := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all ci synth floorplan pdn scan_swap place scan_stitch place_repair \
+.PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
         check_floorplan_routed function clean
@@ -97,6 +97,12 @@ picture: doc/layout.png
 doc/layout.png: $(FINAL).odb scripts/picture.py
 	$(PYTHON) scripts/picture.py $(FINAL).def $@ 800 > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
+
+# The pin positions of release 1.0, which every later layout keeps, are
+# generated from the committed abstract (views/), whose pins stay where they
+# are
+pins:
+	tclsh scripts/pins_from_lef.tcl views/$(DESIGN).lef flow/pins.tcl 1.0
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -171,21 +171,72 @@ foreach channel $channels {
 # Pins
 # ------------------------------------------------------------------------------
 
-set west_pins [get_ports $west_ports]
-set east_pins [get_ports $east_ports]
-set north_pins {}
-foreach port [get_ports *] {
-  if {$port ni $west_pins && $port ni $east_pins} {
-    lappend north_pins $port
+# Chip integration has the pins where the abstract of release 1.0 put them:
+# west of the logic band for H and received data, east for the equalized
+# data, north for the rest, all above the SRAM row. A later netlist would
+# move most of them if they were placed again, so every signal pin is put
+# back where that abstract has it (flow/pins.tcl, generated from it by
+# scripts/pins_from_lef.tcl), and a port that has no position there, or a pin
+# that does not land on its position, stops the floorplan.
+set pin_file flow/pins.tcl
+set positions {}
+set channel [open $pin_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+         $line -> name layer x y w h]} {
+    dict set positions $name [list $layer $x $y $w $h]
   }
 }
+close $channel
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $positions [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing]} {
+  error "[llength $missing] ports have no position in $pin_file: [lrange $missing 0 9]"
+}
+source $pin_file
 
-# Side pins stay above the SRAM row, beside the logic band that reads them
-set band_bottom [format %.3f $ram_top]
-set band_top    [format %.3f $core_top]
-set_io_pin_constraint -pin_names $west_pins  -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $east_pins  -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2
+# A shape of an odd number of database units has its centre between two
+# grid points, and the placer rounds both of its ends up. Such a shape is
+# drawn again with the released corners, which keep it inside the die.
+proc pin_box {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set redrawn 0
+set misplaced 0
+dict for {name position} $positions {
+  lassign $position layer x y w h
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "$pin_file places $name, which is no port"
+  }
+  set want [list [expr {round(($x - $w / 2) * $dbu)}] [expr {round(($y - $h / 2) * $dbu)}] \
+                 [expr {round(($x + $w / 2) * $dbu)}] [expr {round(($y + $h / 2) * $dbu)}]]
+  set bpins [$bterm getBPins]
+  if {[pin_box $bterm] ne $want && [llength $bpins] == 1 && [llength [[lindex $bpins 0] getBoxes]] == 1} {
+    set bpin [lindex $bpins 0]
+    set shape [lindex [$bpin getBoxes] 0]
+    set tech_layer [$shape getTechLayer]
+    if {[$tech_layer getName] eq $layer && [lindex [pin_box $bterm] 0] == [lindex $want 0] &&
+        [lindex [pin_box $bterm] 1] == [lindex $want 1]} {
+      odb::dbBox_destroy $shape
+      odb::dbBox_create $bpin $tech_layer {*}$want
+      incr redrawn
+    }
+  }
+  if {[pin_box $bterm] ne $want} {
+    puts "floorplan: pin $name at [pin_box $bterm], $pin_file gives $want"
+    incr misplaced
+  }
+}
+if {$misplaced} {
+  error "$misplaced pins are not where $pin_file puts them"
+}
+puts "floorplan: [dict size $positions] pins placed as release 1.0, $redrawn of them drawn again"
 
 save_checkpoint floorplan

@@ -149,11 +149,10 @@ set ram_halo_y     2.16
 # Each SRAM's clock gate, placed beside its clock pin
 set ram_gate_master ICGx4_ASAP7_75t_L
 
-# Pins by edge, the rest north
+# Pins by edge, the rest north, as the floorplan check finds them. Their
+# positions are those of release 1.0 (flow/pins.tcl).
 set west_ports     {h_* rx_*}
 set east_ports     {eq_*}
-set pin_layers_hor {M4 M6}
-set pin_layers_ver {M5 M7}
 
 set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
