@@ -23,7 +23,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
-        check_floorplan_routed function clean
+        check_floorplan_routed hold_buffers function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -209,6 +209,11 @@ check_stages_routed: export CHECK_DESIGN := final
 check_stages_routed: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
 	@grep "^stage\|^clock" $(BUILD)/logs/check_stages_routed.log
+
+# Hold buffers of the routed design by what they drive
+hold_buffers: $(FINAL).odb
+	$(call layout,scripts/hold_buffers.tcl,$(BUILD)/logs/hold_buffers.log)
+	@grep "^hold:" $(BUILD)/logs/hold_buffers.log
 
 # The routed stage check, which also writes the stage slack report when
 # every stage passes

@@ -19,8 +19,35 @@ set_wire_rc -clock -layer $clock_layer
 
 # LVT buffers keep the insertion delay, and with it the OCV between launch
 # and capture, lower than the RVT ones that the builder would pick
+# Each SRAM's clock gate stands beside the SRAM's clock pin and drives it
+# alone over a few microns (floorplan). Its delay into that pin is the one
+# that the specification gives and that the tree reaches the gate early by;
+# a buffer behind the gate would add its own, and the tree builder would
+# balance the registers to it. The builder leaves these nets as they are.
+set block [ord::get_db_block]
+set ram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $ram_master} {
+    lappend ram_clock_nets [[$inst findITerm clk] getNet]
+  }
+}
+set_dont_touch [get_nets [lmap net $ram_clock_nets {$net getName}]]
+
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 report_cts -out_file $report_dir/cts.txt
+
+foreach net $ram_clock_nets {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    }
+  }
+  if {[llength [$net getITerms]] != 2 || [llength $drivers] != 1 ||
+      [[lindex $drivers 0] getName] ne $ram_gate_master} {
+    error "the SRAM clock net [$net getName] is not its clock gate's alone"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains by leaf clock net
@@ -143,8 +170,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $pin connect $previous
     set previous [[[$block findInst $name] findITerm QN] getNet]
   }
+  # A port buffer is kept as it is by the repair steps, and is released
+  # only while its input is connected again
+  set kept [expr {[string match "*dbITerm*" $tail] && [[$tail getInst] isDoNotTouch]}]
+  if {$kept} {
+    [$tail getInst] setDoNotTouch 0
+  }
   $tail disconnect
   $tail connect $previous
+  if {$kept} {
+    [$tail getInst] setDoNotTouch 1
+  }
 }
 
 # Buffers that fed SI pins of the old order drive nothing now
@@ -201,9 +237,11 @@ report_corners cts cts
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# The tree builder takes the SRAM clock pins as sinks of the register tree and
-# balances them with the registers, so they need no tree of their own. Their
-# arrival against the register mean is recorded at each corner.
+# The tree builder takes each SRAM's clock gate as a sink of the register
+# tree and reaches it early by the gate's delay into the SRAM pin, so that
+# the pin is balanced with the registers. The pin's arrival against the
+# register mean, the gate's delay and the pin's own arrival are recorded at
+# each corner.
 set block [ord::get_db_block]
 set ram_report [open $report_dir/ram_clock.txt w]
 foreach corner {ss ff} {
@@ -213,8 +251,17 @@ foreach corner {ss ff} {
     set pin [get_pins [$inst getName]/clk]
     with_output_to_variable arrival {report_arrival -scene $corner -digits 2 $pin}
     regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late
-    puts $ram_report [format "%s %-40s %7.1f ps from the mean of %.1f ps" \
-      $corner [$inst getName] [expr {($early + $late) / 2 - $mean}] $mean]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+    with_output_to_variable arrival {report_arrival -scene $corner -digits 2 [get_pins $gate/CLK]}
+    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> gate_early gate_late
+    puts $ram_report [format "%s %-40s %7.1f ps from the mean of %.1f ps, gate %5.1f ps before it, pin at %.1f ps" \
+      $corner [$inst getName] [expr {($early + $late) / 2 - $mean}] $mean \
+      [expr {($early + $late - $gate_early - $gate_late) / 2}] [expr {($early + $late) / 2}]]
   }
 }
 close $ram_report

@@ -15,7 +15,27 @@ file mkdir $report_dir
 
 estimate_parasitics -placement
 
+# The port buffers stay as placed and sized: sign-off requires a buffer at
+# every port, and a repair that resizes one into a delay cell or removes it
+# loses the port's drive and its slew at the far loads. Delay for hold goes
+# behind them instead.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 buffer_ports
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+if {[llength $port_buffers] == 0} {
+  error "buffer_ports added no buffers"
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place_repair: [llength $port_buffers] port buffers kept as they are"
+
 repair_design
 
 estimate_parasitics -placement
