@@ -23,7 +23,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
-        check_floorplan_routed hold_buffers function clean
+        check_floorplan_routed hold_buffers ram_gates function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -215,6 +215,11 @@ hold_buffers: $(FINAL).odb
 	$(call layout,scripts/hold_buffers.tcl,$(BUILD)/logs/hold_buffers.log)
 	@grep "^hold:" $(BUILD)/logs/hold_buffers.log
 
+# Enable slack, delay and clock arrival of each SRAM clock gate, routed
+ram_gates: $(FINAL).odb
+	$(call layout,scripts/ram_gates.tcl,$(BUILD)/logs/ram_gates.log)
+	@grep "^ram_gates:" $(BUILD)/logs/ram_gates.log
+
 # The routed stage check, which also writes the stage slack report when
 # every stage passes
 STAGE_REPORT ?= doc/stage_slack.rst
@@ -234,7 +239,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
-	  check_reset_x_netlist
+	  check_reset_x_netlist ram_gates hold_buffers
 
 # ------------------------------------------------------------------------------
 # Continuous integration
