@@ -23,7 +23,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
-        check_floorplan_routed hold_buffers ram_gates function clean
+        check_floorplan_routed hold_buffers ram_gates clock_insertion function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -215,6 +215,13 @@ hold_buffers: $(FINAL).odb
 	$(call layout,scripts/hold_buffers.tcl,$(BUILD)/logs/hold_buffers.log)
 	@grep "^hold:" $(BUILD)/logs/hold_buffers.log
 
+# Insertion delay of each clock at SS and at FF, each corner in a session
+# of its own
+clock_insertion: $(FINAL).odb
+	CORNER=ss $(call layout,scripts/clock_insertion.tcl,$(BUILD)/logs/clock_insertion_ss.log)
+	CORNER=ff $(call layout,scripts/clock_insertion.tcl,$(BUILD)/logs/clock_insertion_ff.log)
+	@grep -h "^insertion:" $(BUILD)/logs/clock_insertion_ss.log $(BUILD)/logs/clock_insertion_ff.log
+
 # Enable slack, delay and clock arrival of each SRAM clock gate, routed
 ram_gates: $(FINAL).odb
 	$(call layout,scripts/ram_gates.tcl,$(BUILD)/logs/ram_gates.log)
@@ -239,7 +246,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
-	  check_reset_x_netlist ram_gates hold_buffers
+	  check_reset_x_netlist ram_gates hold_buffers clock_insertion
 
 # ------------------------------------------------------------------------------
 # Continuous integration

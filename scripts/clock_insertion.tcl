@@ -1,0 +1,56 @@
+# ==============================================================================
+# clock_insertion.tcl : insertion delay of each clock at one corner, routed
+# ==============================================================================
+#
+# Loads the routed design with the libraries of one corner alone (CORNER=ss
+# or ff), the functional constraints, propagated clocks and the extracted
+# parasitics, and prints the least and largest insertion delay of a rising
+# edge at the register clock pins of each clock, early derate on the least
+# and late derate on the largest, and their spread. A clock that the report
+# does not give stops the script with an error.
+
+source flow/settings.tcl
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+switch -- $corner {
+  ss      { set libs $slow_libs }
+  ff      { set libs $fast_libs }
+  default { error "insertion: no corner $corner" }
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $build_dir/final/final.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final/final.spef
+
+sta::redirect_string_begin
+report_clock_latency -digits 1
+set latency_report [sta::redirect_string_end]
+set clock_name ""
+set edge ""
+set found {}
+foreach line [split $latency_report "\n"] {
+  regexp {^Clock (\S+)} $line -> clock_name
+  if {[regexp {^rise -> rise} $line]} {
+    set edge rise
+  }
+  if {[regexp {^\s*([0-9.]+)\s+([0-9.]+) latency} $line -> least most] && $edge eq "rise"} {
+    puts [format "insertion: %-5s %s %.1f to %.1f ps, spread %.1f ps" $clock_name $corner $least $most \
+      [expr {$most - $least}]]
+    lappend found $clock_name
+    set edge ""
+  }
+}
+foreach clock {clk pclk} {
+  if {$clock ni $found} {
+    error "insertion: no latency of $clock at $corner"
+  }
+}
