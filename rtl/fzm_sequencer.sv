@@ -77,6 +77,33 @@ module fzm_sequencer
     assign write_group[value] = wr_evt_valid & (wr_evt_block[BLOCK_W-1:6] == 3'(value));
   end
 
+  // Clock gates of the per-block state
+  // The state of a block changes only on its first H word, a drop or a
+  // written filter, and under reset; block_mod only on a written filter. The
+  // workload leaves these registers unchanged in all but a few cycles in ten
+  // thousand, so each array runs on a gated clock that any such event opens.
+  // The enables are wider than the per-block conditions, which still select
+  // what each register takes.
+  logic state_enable;
+  logic state_clock;
+  logic mod_clock;
+
+  assign state_enable = ~rst_n | first_valid | drop_evt_valid | wr_evt_valid;
+
+  fzm_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gclk        (state_clock)
+  );
+
+  fzm_clock_gate u_mod_gate (
+    .clk         (clk),
+    .enable      (wr_evt_valid),
+    .test_enable (scan_en),
+    .gclk        (mod_clock)
+  );
+
   // Per-block state
   // pending never exceeds 2, so its high bit alone marks a third pending
   // estimate. A drop and a write of one block in the same cycle leave written
@@ -99,7 +126,7 @@ module fzm_sequencer
     assign pending_kept     = {pending_high[block], pending_low[block]} + {1'b0, raise} - {1'b0, drop_hit};
     assign pending_written  = pending_kept - 2'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clock) begin
       if (!rst_n) begin
         written[block]      <= 1'b0;
         pending_low[block]  <= 1'b0;
@@ -115,7 +142,7 @@ module fzm_sequencer
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mod_clock) begin
       if (write_hit) begin
         block_mod[block] <= wr_evt_mod;
       end
