@@ -93,7 +93,7 @@ SIM_SEED ?= 1
 define simulate
 	mkdir -p $(1)
 	$(POPPY) sim --top $(2) --seed $(SIM_SEED) --threads 4 --build-threads 4 -nospecify $(3) $(4) \
-	  > $(1)/sim.log 2>&1 || { tail -20 $(1)/sim.log; exit 1; }
+	  > $(1)/sim.log 2>&1 || { tail -60 $(1)/sim.log; exit 1; }
 endef
 
 empty :=
