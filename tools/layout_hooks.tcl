@@ -11,3 +11,12 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use $::hold_cells
 }
+
+# The second pass of placement repair, against the bounds of the stages whose
+# window ends at 800 ps, changes the cells of the failing paths alone. Without
+# -few_cells laypnr sizes every cell again before detailed routing whenever
+# an end fails, and in a trial that took stage E6 to 520.9 ps, below its
+# window of 650 to 850 ps.
+proc repair_stage_windows {} {
+  repair_timing -setup -setup_margin 0 -few_cells
+}
