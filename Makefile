@@ -52,7 +52,7 @@ previous_pdn          := $(BUILD)/floorplan/floorplan.odb
 previous_scan_swap    := $(BUILD)/pdn/pdn.odb
 previous_place        := $(BUILD)/scan_swap/scan_swap.odb
 previous_scan_stitch  := $(BUILD)/place/place.odb
-previous_place_repair := $(BUILD)/scan_stitch/scan_stitch.odb
+previous_place_repair := $(BUILD)/scan_stitch/scan_stitch.odb constraints/place_windows.sdc
 previous_cts          := $(BUILD)/place_repair/place_repair.odb constraints/flow.sdc
 previous_route        := $(BUILD)/cts/cts.odb
 

@@ -41,6 +41,12 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 
+# The margin holds the stages whose window ends at 850 ps; the three that end
+# at 800 ps get bounds of their own and a second pass
+read_sdc $place_sdc
+estimate_parasitics -placement
+repair_stage_windows
+
 detailed_placement
 optimize_mirroring
 

@@ -45,6 +45,7 @@ lappend fast_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
 
 set func_sdc constraints/func.sdc
 set flow_sdc constraints/flow.sdc
+set place_sdc constraints/place_windows.sdc
 
 # Cells that the layout steps must not add
 set dont_use_cells {
@@ -60,6 +61,13 @@ proc repair_hold {margin} {
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
+}
+
+# Second pass of placement repair, against the bounds of the stages whose
+# window ends at 800 ps (constraints/place_windows.sdc), with no margin. A
+# hook of the layout tool may narrow it to the cells of the failing paths.
+proc repair_stage_windows {} {
+  repair_timing -setup -setup_margin 0
 }
 
 proc read_libraries {} {
