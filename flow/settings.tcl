@@ -193,8 +193,9 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set routing_layers M2-M7
 
 # Placement repair keeps 100 ps of setup in hand, so that every datapath
-# stage lies inside its window of the stage table before the clock tree and
-# the hold buffers take their share. Without a margin the multiply, sum and
+# stage whose window ends at 850 ps lies inside it before the clock tree and
+# the hold buffers take their share; the three that end at 800 ps have bounds
+# of their own (place_sdc). Without a margin the multiply, sum and
 # reciprocal stages sat at 860 to 900 ps, and with 80 ps the sum and slice
 # stage sat at 851.9 ps on the outline for 56%.
 set place_setup_margin 100
