@@ -76,6 +76,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend faults "chain $chain starts at $net, not at scan_in\[$chain\]"
   }
   puts $summary "$chain [llength $names] [expr {$inversions % 2}]"
+  puts [format "scan: chain %2d  %3d flip-flops  %2d inverters  scan_out %s" $chain [llength $names] \
+    [expr {$inversions - [llength $names]}] [expr {$inversions % 2 ? "inverted" : "not inverted"}]]
   set position 0
   foreach name $names {
     puts $order "$chain [incr position] $name"
