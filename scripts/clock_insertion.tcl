@@ -6,8 +6,9 @@
 # or ff), the functional constraints, propagated clocks and the extracted
 # parasitics, and prints the least and largest insertion delay of a rising
 # edge at the register clock pins of each clock, early derate on the least
-# and late derate on the largest, and their spread. A clock that the report
-# does not give stops the script with an error.
+# and late derate on the largest, and their spread; then the same without the
+# derates. A clock that the report does not give stops the script with an
+# error.
 
 source flow/settings.tcl
 
@@ -31,26 +32,33 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final/final.spef
 
-sta::redirect_string_begin
-report_clock_latency -digits 1
-set latency_report [sta::redirect_string_end]
-set clock_name ""
-set edge ""
-set found {}
-foreach line [split $latency_report "\n"] {
-  regexp {^Clock (\S+)} $line -> clock_name
-  if {[regexp {^rise -> rise} $line]} {
-    set edge rise
+# With the derates of the constraints, then without them
+proc report_insertion {corner label} {
+  sta::redirect_string_begin
+  report_clock_latency -digits 1
+  set latency_report [sta::redirect_string_end]
+  set clock_name ""
+  set edge ""
+  set found {}
+  foreach line [split $latency_report "\n"] {
+    regexp {^Clock (\S+)} $line -> clock_name
+    if {[regexp {^rise -> rise} $line]} {
+      set edge rise
+    }
+    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+) latency} $line -> least most] && $edge eq "rise"} {
+      puts [format "insertion: %-5s %s %.1f to %.1f ps, spread %.1f ps%s" $clock_name $corner $least $most \
+        [expr {$most - $least}] $label]
+      lappend found $clock_name
+      set edge ""
+    }
   }
-  if {[regexp {^\s*([0-9.]+)\s+([0-9.]+) latency} $line -> least most] && $edge eq "rise"} {
-    puts [format "insertion: %-5s %s %.1f to %.1f ps, spread %.1f ps" $clock_name $corner $least $most \
-      [expr {$most - $least}]]
-    lappend found $clock_name
-    set edge ""
+  foreach clock {clk pclk} {
+    if {$clock ni $found} {
+      error "insertion: no latency of $clock at $corner$label"
+    }
   }
 }
-foreach clock {clk pclk} {
-  if {$clock ni $found} {
-    error "insertion: no latency of $clock at $corner"
-  }
-}
+
+report_insertion $corner ""
+unset_timing_derate
+report_insertion $corner ", without derates"
