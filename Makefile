@@ -23,7 +23,7 @@ export FLOW_THREADS := $(THREADS)
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
-        check_floorplan_routed hold_buffers ram_gates clock_insertion function clean
+        check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -222,6 +222,13 @@ clock_insertion: $(FINAL).odb
 	CORNER=ff $(call layout,scripts/clock_insertion.tcl,$(BUILD)/logs/clock_insertion_ff.log)
 	@grep -h "^insertion:" $(BUILD)/logs/clock_insertion_ss.log $(BUILD)/logs/clock_insertion_ff.log
 
+# Paths and transitions of scan_en in the shift mode, each corner in a
+# session of its own (SPEF_SS and SPEF_FF may name other parasitics)
+scan_enable: $(FINAL).odb
+	CORNER=ss $(if $(SPEF_SS),SPEF=$(SPEF_SS)) $(call layout,scripts/scan_enable.tcl,$(BUILD)/logs/scan_enable_ss.log)
+	CORNER=ff $(if $(SPEF_FF),SPEF=$(SPEF_FF)) $(call layout,scripts/scan_enable.tcl,$(BUILD)/logs/scan_enable_ff.log)
+	@grep -h "^scan_en:" $(BUILD)/logs/scan_enable_ss.log $(BUILD)/logs/scan_enable_ff.log
+
 # Enable slack, delay and clock arrival of each SRAM clock gate, routed
 ram_gates: $(FINAL).odb
 	$(call layout,scripts/ram_gates.tcl,$(BUILD)/logs/ram_gates.log)
@@ -246,7 +253,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
-	  check_reset_x_netlist ram_gates hold_buffers clock_insertion
+	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable
 
 # ------------------------------------------------------------------------------
 # Continuous integration
