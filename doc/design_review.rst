@@ -13,8 +13,10 @@ Fuzhou-MMSE design review record
 The plan was reviewed against the requirements by readers who had no part
 in it. They worked concrete cases through it by hand and reported only faults
 that they could show with a failing case. A second reading of the plan added
-three cases on sequencing and resets. Every finding is kept here with its
-fix and the test or run that covers it.
+three cases on sequencing and resets. The change of release 1.1, the clock
+gates of the SRAMs, was reviewed in the same way, and its findings are P1 to
+P3. Every finding is kept here with its fix and the test or run that covers
+it.
 
 The following budgets were recomputed and found to close: 136 complex
 multiply-accumulates and 8 reciprocals per filter (68 lane cycles with two
@@ -157,3 +159,36 @@ runs are named by their ``+test`` argument.
        until the core holds a configuration.
      - bench ``core_reset`` (two MODULATION writes before the reset) and
        ``apb_reset``
+   * - P1
+     - Release 1.1: the SRAM clock gate lands in the logic band, 86 um from
+       the SRAM clock pin; the gated net is too long for the gate, and the
+       SRAM pins see a transition over their limit.
+     - serious
+     - The floorplan script places each SRAM's gate in the channel row beside
+       the SRAM's clock pin, 1.2 um from it, and fixes it before global
+       placement; the floorplan check finds each gate there.
+     - floorplan check on the placed and routed designs of runs 10 and 11
+       (17 of 17), planted fault ``moved_ram_gate`` caught; sign-off's
+       transition and slack checks pass
+   * - P2
+     - Release 1.1: the gate's delay moves the SRAM pin late, breaks hold at
+       the SRAM inputs and fills the write buses with hold buffers.
+     - serious
+     - The gate is an ICGx4, chosen for its one load of 25 fF; the tree
+       reaches each gate early by its delay, and the layout keeps the tree
+       builder off the gated nets, so each SRAM pin keeps its place against
+       the registers. Each ``ce`` path is timed against the gate's enable
+       check with the real gate delay.
+     - SRAM clock report of run 10 against run 8 at SS and FF (block
+       specification, section 14.6.1), hold at FF in both modes in sign-off,
+       hold buffers on SRAM inputs counted against run 6 (run 10 record)
+   * - P3
+     - Release 1.1: ``fzm_sram_256x128``, ``fzm_h_buffer`` and
+       ``fzm_g_buffer`` have no ``scan_en`` port, and the documents count 96
+       clock gates and test enables.
+     - minor
+     - The three modules take ``scan_en``; the specification, interface
+       description and integration notes count the gates of release 1.1
+       (108, of them ten at the SRAMs).
+     - scan shift simulation through all 16 chains and sign-off's structure
+       check on runs 10 and 11

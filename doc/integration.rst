@@ -12,12 +12,14 @@ Fuzhou-MMSE integration notes
 
 ``fuzhou_mmse`` is a hard macro of 244.62 x 163.08 um (39,893 um2, aspect
 1.500), of which the modem places two instances, one for each 100 MHz
-carrier. These notes describe release 1.0. Their figures come from run 6,
-whose routed database the release run (run 8) rebuilt byte for byte, so they
-are the figures of the released views. The ten SRAMs lie along the south edge and the logic in a band above
+carrier. These notes describe release 1.1. Their figures come from run 10,
+whose routed database the release run (run 11) rebuilt byte for byte, so they
+are the figures of the released views. Release 1.1 gates the SRAM clocks and
+keeps the outline, the pins and the abstract of release 1.0: its LEF is the
+same file. The ten SRAMs lie along the south edge and the logic in a band above
 them. The west and east pins sit beside that band, and the south edge has
 none. The pins are placed by edge as the next table gives, with their spans
-in macro coordinates as the abstract of run 6 gives them.
+in macro coordinates as the abstract gives them.
 
 =====  ===========================================  =====  =======  =======================
 Edge   Ports                                        Pins   Layers   Span (um)
@@ -36,8 +38,8 @@ Signals use M1 to M7 only. The supply mesh inside the macro is M8
 (horizontal) and M9 (vertical), and the VDD and VSS pins are its M9 straps,
 which run the full height of the macro. Each strap is 1.2 um wide with a
 pitch of 10.8 um for each net, and the VDD and VSS straps alternate 5.4 um
-apart. The straps of run 6's layout are given in the next table, as x
-ranges in macro coordinates.
+apart. The straps of the layout, the same in releases 1.0 and 1.1, are given
+in the next table, as x ranges in macro coordinates.
 
 =====  ======  ================  ================
 Net    Straps  First (um)        Last (um)
@@ -116,16 +118,15 @@ port delay, load, driving cell, derate, case analysis and exception, and it
 sources no other file. The two model files carry no driving cells. Every
 port delay counts from the clock arrival at a named reference pin, the clock
 pin of the register nearest the mean arrival at that corner. That register
-differs between the corners (for clk in run 6,
-``u_sequencer.pending_high[77]`` at SS and
-``u_filter_engine.g_context[0].g_filter[15].value[6]`` at FF in the
-functional files), so each file is read only in a session or scene of its own
-corner. The files name pins inside the macro and serve flat timing of the
+differs between the corners (for clk in run 10,
+``u_sequencer.block_mod[26][1]`` at SS and ``u_sequencer.written[61]`` at
+FF in the functional files), so each file is read only in a session or scene
+of its own corner. The files name pins inside the macro and serve flat timing of the
 routed netlist with its SPEF. ``make check_sdc_views`` times that netlist
 once with the source constraints and once with each written file, for each
 mode and corner, and allows 0.5 ps between the two at every endpoint. On the
-views of run 6 every file agreed with its source within 0.0001 ps, over
-32,781 endpoints in the functional and model files and 47,731 in the shift
+views of run 10 every file agreed with its source within 0.0001 ps, over
+32,805 endpoints in the functional and model files and 47,779 in the shift
 files.
 
 Each timing model is written in a session that loads its corner alone,
@@ -143,13 +144,13 @@ rest on that model are listed in section 9.
 the model as an instance in a top level that carries the ports straight to
 it, with the same constraints. It compares every setup, hold and output arc
 of both and allows 5 ps or 2%, whichever is larger. The results on the views
-of run 6 are given in the next table.
+of run 10 are given in the next table.
 
 =======  =====  ===============  ==============================
 Corner   Arcs   Largest error    Arc
 =======  =====  ===============  ==============================
-SS       1,900  -0.81 ps         paddr[2], setup, rising
-FF       1,900  -0.87 ps         paddr[4], setup, falling
+SS       1,900  +0.90 ps         paddr[5], setup, falling
+FF       1,900  +0.82 ps         paddr[5], setup, rising
 =======  =====  ===============  ==============================
 
 3. Clocks and timing at the boundary
@@ -159,30 +160,39 @@ FF       1,900  -0.87 ps         paddr[4], setup, falling
 inside the macro and is closed there, and the models hold no arc between the
 two clocks. In the shift mode both clocks run at 100 MHz. The clocks are given
 in the next table, with the insertion delay from the pin to the register clock
-pins of the routed database of run 6, with its parasitics and the functional
+pins of the routed database of run 10, with its parasitics and the functional
 constraints (a BUFx4 driving the pin). The delays are those of a rising edge,
 with the early derate on the least and the late derate on the largest, so
 the spread holds the derates as well as the skew of the tree. At SS they
-come from the routed stage check, and at FF from a session of that corner
-alone.
+come from ``make clock_insertion``, which loads each corner in a session of
+its own.
 
 =====  ======  =====  ===================  ==========  ===================  ==========
 Clock  Func    Shift  Insertion at SS      Spread SS   Insertion at FF      Spread FF
 =====  ======  =====  ===================  ==========  ===================  ==========
-clk    1.0 ns  10 ns  196.5 to 252.8 ps    56.3 ps     115.4 to 146.7 ps    31.3 ps
-pclk   5.0 ns  10 ns  78.2 to 98.6 ps      20.4 ps     44.3 to 55.7 ps      11.4 ps
+clk    1.0 ns  10 ns  207.6 to 266.2 ps    58.6 ps     122.9 to 157.1 ps    34.2 ps
+pclk   5.0 ns  10 ns  78.9 to 97.2 ps      18.3 ps     45.6 to 55.6 ps      10.0 ps
 =====  ======  =====  ===================  ==========  ===================  ==========
 
-Without the derates the spread of clk is 34.0 ps at SS and 18.3 ps at FF, and
-that of pclk 11.6 ps and 6.4 ps. Sign-off of run 6 puts the mean arrival at
-the registers at 224.8 ps for clk and 88.8 ps for pclk at SS, and at 132.9 ps
-and 50.7 ps at FF. The delay grows with the transition at the pin, as the
-models' tables give.
+Without the derates the spread of clk is 35.0 ps at SS and 20.3 ps at FF, and
+that of pclk 9.5 ps and 5.0 ps. Sign-off of run 10 puts the mean arrival at
+the registers at 238.3 ps for clk and 87.5 ps for pclk at SS, and at 142.3 ps
+and 50.1 ps at FF. The delay grows with the transition at the pin, as the
+models' tables give. Against release 1.0 the clk tree is 11 to 13 ps later
+at SS and 7 to 10 ps later at FF, and the models carry that.
+
+The clock pins of the ten SRAMs are driven by the macro's own clock gates,
+one beside each SRAM, which pass an edge only after a cycle in which the
+SRAM is accessed. Their insertion delay in run 10 is 229.4 to 237.4 ps at
+SS and 131.9 to 140.6 ps at FF, within 8.8 ps of the register mean at both
+corners (block specification, section 14.6.1); in release 1.0 it was 215.5
+to 222.1 ps and 125.1 to 131.3 ps. They lie inside the macro and need
+nothing from the top level.
 
 The models' arcs include this insertion delay. The top level's clock tree
 must reach the macro's clock pins earlier than its own registers by about
 these latencies. For the same reason most input hold arcs are positive, up
-to +136.2 ps at SS (rx_block[0], falling) in the flat timing of run 6's view
+to +149.8 ps at SS (rst_n, falling) in the flat timing of run 10's view
 check, and a tree that treats the clock pin as an ordinary sink would need
 hold buffers on every input.
 
@@ -216,45 +226,48 @@ nets that continue them.
 4. Power
 ========
 
-The power and drop figures come from sign-off run 6 at the typical corner
+The power and drop figures come from sign-off run 10 at the typical corner
 (0.70 V, 25 C), with the activity of the testbench's sustained workload run
 (28.9 us of simulated time). The activity comes from a simulation without
 cell delays, so glitch power is left out. Each SRAM is counted at what its
 Liberty view gives for the workload plus the 3 mW of active power at which
 the specification's drop limit takes an SRAM. The power of one instance is
-given in the next table.
+given in the next table, with that of release 1.0 (run 8).
 
-======================================  ==========
-Figure                                  Power
-======================================  ==========
-Workload power                          70.19 mW
-SRAMs, ten                              58.28 mW
-of which the SRAM's Liberty view        28.28 mW
-of which 3 mW added to each SRAM        30.00 mW
-Standard cells                          11.91 mW
-Two instances                           140.4 mW
-======================================  ==========
+======================================  ===========  ===========
+Figure                                  Release 1.1  Release 1.0
+======================================  ===========  ===========
+Workload power                          41.80 mW     70.19 mW
+SRAMs, ten                              32.50 mW     58.28 mW
+of which the SRAM's Liberty view        2.50 mW      28.28 mW
+of which 3 mW added to each SRAM        30.00 mW     30.00 mW
+Standard cells                          9.29 mW      11.91 mW
+Two instances                           83.6 mW      140.4 mW
+======================================  ===========  ===========
 
-Of the standard cells, the clock network takes 2.45 mW, the registers
-3.93 mW and the logic 5.53 mW.
+Of the standard cells, the clock network takes 1.47 mW, the registers
+2.34 mW and the logic 5.48 mW (2.45, 3.93 and 5.53 mW in release 1.0). The
+SRAM clocks are gated inside the macro, so an SRAM's clock pin draws power
+only in the cycles after it is accessed; the 3 mW added to each SRAM is now
+72% of the total.
 
 The drop analysis takes each instance's power from the same run, so each
-SRAM draws 5.82 to 5.84 mW in it, and the macro is fed from its M9 pins alone
-with ideal supplies there. The drop inside the macro and the share left to
+SRAM draws 3.14 to 3.33 mW in it (5.82 to 5.84 mW in release 1.0), and the
+macro is fed from its M9 pins alone with ideal supplies there. The drop inside the macro and the share left to
 the modem are given in the next table.
 
 ================================  =================  =================
 Figure                            VDD                VSS
 ================================  =================  =================
-Static drop inside the macro      1.61% (11.2 mV)    1.56% (10.9 mV)
+Static drop inside the macro      0.88% (6.1 mV)     0.89% (6.3 mV)
 Worst point                       H buffer, bank 2   G buffer, bank 3
-Left for the modem's grid         1.39% (9.8 mV)     1.44% (10.1 mV)
+Left for the modem's grid         2.12% (14.9 mV)    2.11% (14.7 mV)
 ================================  =================  =================
 
 The limit of 3% on each rail is divided between the levels, because their
 drops add. The modem's grid must deliver the supply to the macro's M9 pins
-within the rest, which is 3% less the macro's own drop: 1.39% of VDD and
-1.44% of VSS. The power and the drop rest on the SRAM model and are
+within the rest, which is 3% less the macro's own drop: 2.12% of VDD and
+2.11% of VSS (1.39% and 1.44% with release 1.0). The power and the drop rest on the SRAM model and are
 estimates (section 9).
 
 5. Ordering contract
@@ -313,58 +326,68 @@ at every flip-flop of a chain. Repair also left inverters on the scan path
 of every chain, some of them shared with the logic. A bit that enters at
 ``scan_in[i]`` is inverted once at each flip-flop and once at each inverter,
 and a chain inverts from pin to pin when that count is odd. The scan check
-traced the chains in the routed netlist of run 6 and shifted a pattern
-through every chain at 10 ns. The chains of run 6 are given in the next
+traced the chains in the routed netlist of run 10 and shifted a pattern
+through every chain at 10 ns. The chains of run 10 are given in the next
 table, with the inverters on each scan path outside the flip-flops.
 
 =====  =====  ==========  =========  =================
 Chain  Clock  Flip-flops  Inverters  scan_out inverted
 =====  =====  ==========  =========  =================
-0      clk    483         6          yes
-1      clk    482         10         no
-2      clk    483         6          yes
-3      clk    483         16         yes
-4      clk    482         2          no
-5      clk    482         24         no
-6      clk    483         13         no
-7      clk    482         4          no
-8      clk    483         14         yes
-9      clk    482         6          no
-10     clk    483         28         yes
-11     clk    483         20         yes
-12     clk    482         10         no
-13     clk    482         12         no
+0      clk    483         0          yes
+1      clk    482         0          no
+2      clk    483         0          yes
+3      clk    483         26         yes
+4      clk    482         0          no
+5      clk    482         14         no
+6      clk    483         6          yes
+7      clk    482         10         no
+8      clk    483         36         yes
+9      clk    482         35         yes
+10     clk    483         6          yes
+11     clk    483         0          yes
+12     clk    482         4          no
+13     clk    482         6          no
 14     clk    483         2          yes
 15     pclk   141         2          yes
 =====  =====  ==========  =========  =================
 
 A rebuild of the layout can change the inverters, so the test patterns take
 the inversion of each stage from the routed netlist that is handed over.
+Against release 1.0 the inverters changed on every chain but 14 and 15,
+and chains 6 and 9 now invert from pin to pin where they did not.
 
 ``scan_en`` is 1 in the shift mode and must be 0 in the functional mode,
-whose constraints hold it at 0. It also opens every clock gate. In the shift
-mode it is timed as an input of ``clk`` with the port budget of 3 ns at
-10 ns, to the 7,379 scan enables and the 96 clock gate test enables (7,475
-endpoints). Sign-off of run 6 gives the slack of these paths in the next
-table, with the transitions measured on its routed database and parasitics
-with the shift constraints at each corner alone.
+whose constraints hold it at 0. It also opens every clock gate, the SRAMs'
+included, so that shift runs the SRAM clocks as release 1.0 did. In the
+shift mode it is timed as an input of ``clk`` with the port budget of 3 ns
+at 10 ns, to the 7,379 scan enables and the 108 clock gate test enables
+(7,487 endpoints). ``make scan_enable`` gives the slack of these paths and
+the transitions on the routed database of run 10 with sign-off's parasitics
+and the shift constraints, each corner in a session of its own, in the next
+table.
 
 ===========================================  =============  =============
 Figure                                       SS             FF
 ===========================================  =============  =============
-Worst setup slack                            +6,539 ps      +6,711 ps
-Worst hold slack                             +60.2 ps       +39.8 ps
-Worst transition at a scan enable            151.6 ps       84.5 ps
-Worst transition at a clock gate enable      130.0 ps       77.0 ps
+Worst setup slack                            +6,571 ps      +6,721 ps
+Worst hold slack                             +63.6 ps       +40.7 ps
+Worst transition at a scan enable            129.8 ps       70.6 ps
+Worst transition at a clock gate enable      113.2 ps       72.3 ps
 ===========================================  =============  =============
 
-The worst setup path ends at the test enable of ``u_apb_regs.u_read_gate``
-at both corners, and the worst hold path at a scan enable in lane 0 of the
-filter engine. The transitions stay under the library limit of 320 ps. The
-top level can therefore drive ``scan_en`` up to about 6.5 ns later than its
-3 ns budget at SS, and change it as early as the clock arrival at the
-macro's registers (a minimum input delay of 0) with 39.8 ps of hold slack
-left at FF.
+On the release 1.0 database the same report gives +6,557 and +6,736 ps of
+setup, +66.6 and +37.8 ps of hold, and transitions of 149.6 and 83.7 ps at
+a scan enable and 127.8 and 76.0 ps at a clock gate enable. The release 1.0
+notes gave sign-off's own timing of run 6 (+6,539, +6,711, +60.2 and
++39.8 ps), which this report does not reproduce to the picosecond.
+
+The worst setup path ends at the test enable of a clock gate of the H
+port's entry registers at both corners, and the worst hold path at a scan
+enable of the filter engine. The transitions stay under the library limit
+of 320 ps. The top level can therefore drive ``scan_en`` up to about 6.5 ns
+later than its 3 ns budget at SS, and change it as early as the clock
+arrival at the macro's registers (a minimum input delay of 0) with 40.7 ps
+of hold slack left at FF.
 
 8. Latency and throughput
 =========================
@@ -382,7 +405,7 @@ Offset   Register         Value  Meaning
 0x03C    LANES            3      complex lanes of the filter engine
 =======  ===============  =====  ======================================================
 
-In the testbench's workload run of sign-off run 6, with H offered every cycle,
+In the testbench's workload run of sign-off run 10, with H offered every cycle,
 the 273 estimates of a slot take 18,630 cycles (18.6 us) from the first column
 accepted to the last row written. The vector link takes one vector every 8
 cycles, and each output is offered 13 cycles after its vector is accepted when

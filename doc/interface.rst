@@ -48,7 +48,9 @@ pwdata         in    32     pclk   APB write data
 prdata         out   32     pclk   APB read data
 pready         out   1      pclk   APB ready
 pslverr        out   1      pclk   APB error
-scan_en        in    1             scan shift enable, 0 in the functional mode
+scan_en        in    1             scan shift enable, 0 in the functional mode;
+                                    opens all 108 clock gates, the ten of the
+                                    SRAMs included
 scan_in        in    16            scan chain inputs
 scan_out       out   16            scan chain outputs
 =============  ====  =====  =====  ==============================================

@@ -911,6 +911,20 @@ alternate cycles, 4 of every 8, so a write to that SRAM waits one cycle. A
 write of a block whose older filter a vector still reads is held until the
 vector's last read has been issued, at most 7 cycles.
 
+Each SRAM wrapper (``fzm_sram_256x128``) gates the SRAM's clock with its own
+clock gate, enabled by the SRAM's ``ce`` and opened in scan shift by
+``scan_en``. The SRAM's Liberty view charges its clock pin 1.345 pJ on every
+edge whether the SRAM is enabled or not, which was 26.9 of the 28.3 mW that
+the ten SRAMs drew on the workload in release 1.0 (run 9). The gate passes
+the edge that follows a cycle with ``ce`` high and no other, so the SRAM
+sees the edges at which it acts and the stored words are those of an
+ungated clock. Between accesses ``rdata`` holds the last word read, where the
+SRAM's model gives an unknown value after an edge with ``ce`` low; every
+reader takes ``rdata`` only in the cycle after its own read (the engine's
+column reads, section 8.2, and the apply unit's row reads, section 10.2), so
+no output changes. The placement, delay and timing of the
+gates are given in section 14.6.
+
 13. Clocks, resets and crossings
 ================================
 
@@ -919,7 +933,10 @@ vector's last read has been issued, at most 7 cycles.
 
 The core runs on ``clk`` and the APB registers on ``pclk``. The two clocks
 have no fixed phase, and the only paths between them are the crossings of
-section 13.4. The logic on each clock is given in the next table.
+section 13.4. The logic on each clock is given in the next table. Each SRAM
+takes ``clk`` through its own clock gate (section 12), which passes the edges
+that follow a cycle with the SRAM's ``ce`` high, and every edge in scan
+shift.
 
 =======  =======  ==========================================================
 Clock    Period   Logic
@@ -944,7 +961,9 @@ core register at edge n + 1, which is the second edge at which a reset of
 two or more cycles is sampled low. A low pulse of a single cycle also resets
 the core. After the first high sample at edge m the core runs from edge
 m + 1. A transfer accepted at edge n or n + 1 is lost with the rest of the
-work in flight.
+work in flight. The gates of the sequencer's per-block state (section 14.6)
+open under the unit's reset, so that state resets as it did on the free
+clock. The SRAMs hold no reset state.
 
 ``presetn`` is sampled by one register at the pin. The APB side's registers
 take their reset values at an edge that samples ``presetn`` low while that
@@ -1036,7 +1055,9 @@ lie over the H buffer, the filter engine in the middle and the apply unit
 over the G buffer. Figures in this section are for LANES = 3. Where a
 paragraph names no other source, they come from run 6 (runs table), its
 sign-off report and its routed database, which the release run (run 8)
-rebuilt byte for byte.
+rebuilt byte for byte. Release 1.1 (run 10) keeps the outline, the SRAM row,
+the pins and the grid, and adds the SRAM clock gates in the channels
+(section 14.6.1); its routed utilization is 56.07% with 51,359 placed cells.
 
 14.1 Outline
 ------------
@@ -1145,7 +1166,12 @@ global placement out, and only repair and later steps put cells there.
 ---------
 
 The pins are placed by edge as the next table gives, with the spans that the
-abstract of run 6 shows in die coordinates. The pins on the west and east
+abstract of run 6 shows in die coordinates. From release 1.1 on, the
+floorplan puts every signal pin at the position that the release 1.0
+abstract gives it (``make pins`` writes these positions from the committed
+abstract), so that the modem's top level keeps its routes to the macro; the
+pin placer, which makes a trial placement of the netlist, had moved 463 of
+the 517 pins once the clock gates were added. The pins on the west and east
 edges lie beside the logic band, above the SRAM row. The south edge has no
 pins.
 
@@ -1183,34 +1209,40 @@ M1, M2   horizontal   0.018        rails of the cell rows
 The vias from M5 to M8 have a cut pitch of 80 nm and those from M8 to M9 of
 114 nm, to keep the cuts at the spacing of the rules.
 
-The static drop of run 6 is given in the next table. Sign-off feeds each net
-over its M9 pins alone (66 shapes of VDD, 69 of VSS), with ideal supplies
-there, at the typical corner (0.70 V).
+The static drop of run 10 (release 1.1) is given in the next table, with
+that of run 6 (release 1.0). Sign-off feeds each net over its M9 pins alone
+(66 shapes of VDD, 69 of VSS), with ideal supplies there, at the typical
+corner (0.70 V).
 
-=====  ===========  =======  ==========================================
-Net    Drop         mV       Worst point
-=====  ===========  =======  ==========================================
-VDD    1.61%        11.2     H buffer SRAM, bank 2 (65.46, 43.18 um)
-VSS    1.56%        10.9     G buffer SRAM, bank 3 (195.78, 43.18 um)
-=====  ===========  =======  ==========================================
+=====  ===========  =======  ==========  ==========================================
+Net    Drop         mV       Run 6       Worst point
+=====  ===========  =======  ==========  ==========================================
+VDD    0.88%        6.1      1.61%       H buffer SRAM, bank 2 (65.46, 43.18 um)
+VSS    0.89%        6.3      1.56%       G buffer SRAM, bank 3 (195.78, 43.18 um)
+=====  ===========  =======  ==========  ==========================================
 
 The specification's limit is a static drop within 3% on each rail, with each
 SRAM taken at 3 mW when active, and both rails stay within it. Because the
-drops of the macro and of the modem's grid add, the modem is left 1.39% on
-VDD and 1.44% on VSS (integration notes, section 4).
+drops of the macro and of the modem's grid add, the modem is left 2.12% on
+VDD and 2.11% on VSS (integration notes, section 4).
 
 The power and the drop rest on one basis: the typical corner, the activity
 of the testbench's workload run and the typical-only SRAM model. The power
-check of run 6 gives 70.19 mW, of which the ten SRAMs take 58.28 mW. That
-share is the power that the SRAM's Liberty view gives for the workload, 2.82
-to 2.84 mW for each SRAM (28.28 mW for the ten), plus the 3 mW of the limit,
-which sign-off adds to every SRAM instance (30 mW for the ten). The drop
-analysis takes each instance's power from that same power run, so it loads
-each SRAM with 5.82 to 5.84 mW, the Liberty figure and the 3 mW together,
-and not with the 3 mW alone. The drop is therefore taken with about twice the
-SRAM power that the limit names, and the worst point of each rail lies at an
-SRAM. The drop with each SRAM at 3 mW alone was not analyzed. Both figures
-are estimates, because the SRAM model has a typical view only.
+check of run 10 gives 41.80 mW, against the goal of at most 50 mW of
+release 1.1, and the ten SRAMs take 32.50 mW of it. That share is the power
+that the SRAM's Liberty view gives for the workload, 0.32 to 0.33 mW for a
+G SRAM and 0.14 to 0.18 mW for an H SRAM (2.50 mW for the ten, of which
+1.29 mW is leakage), plus the 3 mW of the limit, which sign-off adds to every
+SRAM instance (30 mW for the ten). The standard cells take 9.29 mW: the
+clock network 1.47 mW, the registers 2.34 mW and the logic 5.48 mW. In run 6
+the SRAMs' Liberty power was 2.82 to 2.84 mW each (28.28 mW), because their
+clock pins toggled in every cycle (section 12), and the total 70.19 mW. The
+drop analysis takes each instance's power from that same power run, so it
+loads each SRAM with 3.14 to 3.33 mW, the Liberty figure and the 3 mW
+together (5.82 to 5.84 mW in run 6), and not with the 3 mW alone. The worst
+point of each rail lies at an SRAM. The drop with each SRAM at 3 mW alone was
+not analyzed. Both figures are estimates, because the SRAM model has a
+typical view only.
 
 14.5 Scan
 ---------
@@ -1254,10 +1286,12 @@ through their strings, 120 end at scan inputs, 195 at flip-flop data inputs,
 55 at SRAM inputs and 32 at other gates.
 
 scan_en drives a tree of BUFx4f buffers built by location, with at most 24
-loads on each buffer. The tree has 323 buffers at the leaves, 16 above them
-and one at the root, and reaches the 7,379 scan enables and the 96 clock gate
-test enables. Timing repair resizes the buffers, and in run 6 the root is a
-BUFx12f and the leaves range from BUFx2 to BUFx16f. The shift mode times the
+loads on each buffer. In run 6 the tree had 323 buffers at the leaves, 16
+above them and one at the root, and reached the 7,379 scan enables and the
+96 clock gate test enables; in run 10 it has 324 leaves and reaches the 108
+clock gate test enables of release 1.1 as well. Timing repair resizes the
+buffers, and in run 6 the root is a BUFx12f and the leaves range from BUFx2
+to BUFx16f (BUFx2 to BUFx24 in run 10). The shift mode times the
 tree against the shift clock (integration notes, section 7).
 
 14.6 Clock gating
@@ -1265,9 +1299,82 @@ tree against the shift clock (integration notes, section 7).
 
 Every register group with a common enable sits behind a fzm_clock_gate
 (ICGx2), whose test enable is scan_en, so that shift clocks every flip-flop.
-The synthesized design holds 96 clock gates, and 5,630 of the 7,379
-flip-flops (76%) are clocked through one. The rest are control registers on
-the free-running clock.
+The synthesized design holds 108 clock gates: the 96 ICGx2 of release 1.0,
+two ICGx2 of the sequencer's per-block state added in release 1.1, and the
+ten ICGx4 of the SRAMs. 6,995 of the 7,379 flip-flops (94.8%) are clocked
+through a gate, against 5,630 (76%) in release 1.0. The rest are control
+registers on the free-running clock.
+
+The sequencer's written flags, pending counts and modes (1,365 flip-flops)
+change only on a first H word, a drop, a written filter or under reset, and
+in release 1.0 they took 1.62 mW of clock power on the workload while their
+outputs changed about once in 60,000 cycles (run 9). One gate opens for the
+written flags and pending counts on any of those events or under reset, and
+one for the modes on a written filter. Each register still selects its own
+next value, so the gate only removes edges at which nothing changes.
+
+The figures of the rest of this section come from the routed database of
+run 10 with its extracted parasitics (``make ram_gates``), against the
+release database of run 8 where they are compared.
+
+14.6.1 SRAM clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's gate is placed by the floorplan script in the channel row that
+holds the SRAM's clock pin (y = 1.35 um, the pin at y = 1.5 um), against the
+tap on the SRAM's side, 1.2 um from the pin, and fixed before global
+placement, as the SRAMs are. The floorplan check finds each gate there, as
+the only driver of the pin and within 3 um of it. The gated net is a few
+microns long with the SRAM pin as its one load (25 fF), and the layout keeps
+the tree builder off it, so that the gate drives the pin directly.
+
+The cell is chosen for that load from the Liberty tables. Into 25 fF with an
+input transition of 50 ps at SS and 30 ps at FF, the LVT ICGx2 takes about
+90 ps at SS and 42 ps at FF, the ICGx4 about 62 ps and 31 ps with an output
+transition of 84 ps at SS, and the next larger gate saves under 4 ps. The
+ICGx4 is used. On the routed design its delay from the clock pin to the SRAM
+pin is 56.1 to 57.6 ps at SS and 28.7 to 30.0 ps at FF, wire included.
+
+The tree builder takes each gate's clock pin as a sink and reaches it
+earlier than the registers by the gate's delay, so that the SRAM pin keeps
+its place against the registers. The arrival at each SRAM pin against the
+mean arrival at the register clock pins is given in the next table (ps).
+
+=====  ============  ============  ============  ============
+SRAM   Run 8, SS     Run 10, SS    Run 8, FF     Run 10, FF
+=====  ============  ============  ============  ============
+H0     -1.2          -1.8          -1.7          -3.0
+H1     -1.2          -2.5          -1.7          -3.7
+H2     -7.0          +1.1          -6.2          -0.2
+H3     -7.3          +0.8          -6.5          -0.3
+H4     -3.5          -2.6          -2.5          -4.3
+G0     -3.7          -3.1          -2.6          -4.7
+G1     -0.9          -5.8          -0.3          -7.6
+G2     -1.0          -6.9          -0.3          -8.8
+G3     -0.8          -3.4          -0.6          -5.1
+G4     -1.2          -3.6          -0.9          -5.2
+=====  ============  ============  ============  ============
+
+The register mean lies at 236.3 ps at SS and 140.7 ps at FF in run 10,
+against 222.9 and 131.6 ps in run 8, and the SRAM pins themselves arrive 7.5
+to 21.6 ps later at SS and 0.6 to 15.3 ps later at FF than in run 8, as the
+whole tree does.
+
+Hold at the SRAM inputs rests on the tree and not on the write buses: the
+clock tree stage of run 10 put 18 hold buffers on SRAM write data (19 in the
+release layout). The ECO stage on the extracted parasitics added 72 more
+(32 in the release layout), so the routed design carries 90 hold buffers on
+SRAM write data and one on an SRAM address, against 51 on write data in runs
+6 and 8. 48 of them serve the two westmost H SRAMs (H0 and H1), whose write
+data come from the H port's entry registers, and 22 the G SRAMs G0 and G1.
+The rise from the release was not traced further than this count.
+
+Each ``ce`` reaches the gate's enable, whose check is against the gate's
+early clock, so the path loses the gate's delay. The G buffer's ``ce`` starts
+at the apply unit's port block register and the engine's write handshake,
+and the H buffer's at the H port and the engine's read controls. The worst
+enable setup slack at SS is +106.3 ps in the G buffer and +285.0 ps in the H
+buffer, and the worst enable hold slack at FF +153.9 ps and +106.8 ps.
 
 14.7 Threshold voltages
 -----------------------
