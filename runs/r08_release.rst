@@ -10,8 +10,10 @@ Run 8: release 1.0, sign-off passed
 1. Run
 ======
 
-Run 8 was made from a fresh clone of commit a45ce02 with an empty build
-folder, in two steps. ``make signoff`` rebuilt the design from synthesis to
+Release 1.0 is commit 853593e, the last commit of its documents and tool
+notes; no tag marks it. Its figures come from this run, made on commit
+a45ce02. Run 8 was made from a fresh clone of commit a45ce02 with an empty
+build folder, in two steps. ``make signoff`` rebuilt the design from synthesis to
 GDS at 8 threads, wrote the hand-off views, ran the complete sign-off
 command with 14 cores and then every own check, in 19 minutes. The sign-off
 command then ran again with ``--release`` on the same build. The flow,

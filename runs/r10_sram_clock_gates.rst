@@ -74,7 +74,9 @@ instead of comparing them). The goal on power of at most 50 mW is met with
 41.80 mW. The table compares run 8 (release 1.0) with run 10. Slacks are
 sign-off's; the stage slack, SRAM clock arrival and hold buffers come from
 the own checks and reports on each routed database (``make check_stages_routed``,
-``make ram_gates``, ``make hold_buffers``).
+``make ram_gates``, ``make hold_buffers``). Run 8's slacks at FF and its
+hold at SS were read from sign-off's slack check on the rebuilt release
+database (``--only slack``), which gave its four recorded slacks again.
 
 ==========================================  ==================  ==================
 Figure                                      Run 8               Run 10
@@ -92,8 +94,12 @@ Cell area                                   7,624.8 um2         7,649.7 um2
 Utilization                                 56.01%              56.07%
 Die                                         39,893 um2          39,893 um2
 Setup, func, SS                             +41.9 ps            +37.6 ps
+Setup, func, FF                             +335.1 ps           +310.9 ps
+Hold, func, SS                              +16.5 ps            +17.9 ps
 Hold, func, FF                              +4.5 ps             +3.9 ps
 Setup, shift, SS                            +778.1 ps           +818.4 ps
+Setup, shift, FF                            +890.3 ps           +910.6 ps
+Hold, shift, SS                             +16.5 ps            +17.9 ps
 Hold, shift, FF                             +4.5 ps             +3.9 ps
 Stage slack, routed                         35.2 to 216.2 ps    32.0 to 226.7 ps
 Stage slack spread                          181.0 ps            194.6 ps

@@ -29,6 +29,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 8    release 1.0, fresh clone        sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
 9    power of the release database  power      +41.9   0        +4.5  0         n/a  7,625  56.01%  51,362
 10   SRAM clock gates, release 1.1   sign-off   +37.6   0        +3.9  0         0    7,650  56.07%  51,359
+11   release 1.1, fresh clone        sign-off   +37.6   0        +3.9  0         0    7,650  56.07%  51,359
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -36,7 +37,8 @@ Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
 state and meets the goal of release 1.1 on power (41.80 mW against 70.19 mW
-in run 8). The
+in run 8). Run 11 rebuilt run 10 byte for byte from a fresh clone and
+passed the release bars. The
 DRC count is that of sign-off's deck on the windows that it checks, beyond
 the rules that stock blocks break too. Run 5 met timing and DRC but failed
 equivalence and gate simulation of the routed netlist, because the chain
