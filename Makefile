@@ -7,6 +7,7 @@ LANES   ?= 3
 THREADS ?= 8
 BUILD   := build/$(DESIGN)
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+GRADE   := signoff run signoff/$(DESIGN)_g1100.toml
 PYTHON  ?= python3
 
 # Sign-off holds every view of the layout in memory at once. With 14 cores
@@ -20,9 +21,18 @@ include tools/tools.mk
 export BUILD_DIR    := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
+# The layout is built for the 1.1 GHz grade, and the same database is signed
+# off at both grades. The period in ps reaches every constraint file.
+export CORE_PERIOD ?= 909
+
+# Synthesis is redone when the period changes
+PERIOD_STAMP := $(BUILD)/core_period.txt
+$(shell mkdir -p $(BUILD) && \
+  { [ "$$(cat $(PERIOD_STAMP) 2>/dev/null)" = "$(CORE_PERIOD)" ] || echo "$(CORE_PERIOD)" > $(PERIOD_STAMP); })
+
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
-        equivalence early check_floorplan check_stages check_stages_synth check_stages_routed stage_report \
+        equivalence early check_floorplan check_stages check_stages_synth check_stages_cts check_stages_routed stage_report \
         check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable function clean
 .DELETE_ON_ERROR:
 
@@ -34,7 +44,7 @@ all: place_repair
 
 synth: $(BUILD)/synth/synth.v
 
-$(BUILD)/synth/synth.v: $(RTL) constraints/func.sdc tools/synth.tcl
+$(BUILD)/synth/synth.v: $(RTL) constraints/func.sdc tools/synth.tcl $(PERIOD_STAMP)
 	@mkdir -p $(BUILD)/logs
 	@date +%s > $(BUILD)/logs/synth.start
 	$(call synthesize,$(BUILD)/synth,$(DESIGN),$(LANES),constraints/func.sdc,$(RTL))
@@ -113,7 +123,16 @@ pins:
 # so are the constraints of each mode and corner, written out as that session
 # holds them.
 VIEWS_DIR  ?= $(BUILD)/views
-SDC_VIEWS  := $(foreach mode,func shift views,$(foreach corner,ss ff,$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+
+# Grades by their core period in ps. The layout is built for the last, and
+# the timing models, which do not depend on the period, are written with it.
+GRADES       := g1000 g1100
+period_g1000 := 1000
+period_g1100 := 909
+LAYOUT_GRADE := g1100
+
+SDC_NAMES  := $(foreach mode,func shift,$(addprefix $(mode)_,$(GRADES))) views_$(LAYOUT_GRADE)
+SDC_VIEWS  := $(foreach name,$(SDC_NAMES),$(foreach corner,ss ff,$(VIEWS_DIR)/$(name)_$(corner).sdc))
 MODE_VIEWS := $(filter-out $(VIEWS_DIR)/views_%,$(SDC_VIEWS))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .gds) $(SDC_VIEWS)
 VIEW_DEPS  := $(FINAL).odb flow/views.tcl flow/settings.tcl constraints/views.sdc constraints/func.sdc
@@ -122,17 +141,21 @@ VIEW_DEPS  := $(FINAL).odb flow/views.tcl flow/settings.tcl constraints/views.sd
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/views_ss.sdc &: $(VIEW_DEPS)
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/views_$(LAYOUT_GRADE)_ss.sdc &: $(VIEW_DEPS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ss.log)
+	VIEWS_CORNER=ss VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ss.log)
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/views_ff.sdc &: $(VIEW_DEPS)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/views_$(LAYOUT_GRADE)_ff.sdc &: $(VIEW_DEPS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ff.log)
+	VIEWS_CORNER=ff VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_ff.log)
 
+# A view's name holds its mode, grade and corner
 $(MODE_VIEWS): $(VIEWS_DIR)/%.sdc: $(VIEW_DEPS) constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_GRADE=$(word 2,$(subst _, ,$*)) VIEWS_CORNER=$(word 3,$(subst _, ,$*)) \
+	  CORE_PERIOD=$(period_$(word 2,$(subst _, ,$*))) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN)%: $(FINAL).odb
@@ -144,33 +167,37 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # Flat timing of the routed netlist against the models, at each corner
+# $(call check_view,corner,side)
+define check_view
+	CHECK_CORNER=$(1) CHECK_SIDE=$(2) VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) \
+	  VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/$(2)_$(1).log)
+
+endef
+
 check_views: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_DIR)/check
-	CHECK_CORNER=ss CHECK_SIDE=flat VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/flat_ss.log)
-	CHECK_CORNER=ss CHECK_SIDE=model VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/model_ss.log)
-	CHECK_CORNER=ff CHECK_SIDE=flat VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/flat_ff.log)
-	CHECK_CORNER=ff CHECK_SIDE=model VIEWS_DIR=$(VIEWS_DIR) $(call layout,scripts/check_views.tcl,$(VIEWS_DIR)/check/model_ff.log)
+	$(foreach corner,ss ff,$(foreach side,flat model,$(call check_view,$(corner),$(side))))
 	@grep -h "^views:" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
 	@! grep -q "^views: FAIL" $(VIEWS_DIR)/check/model_ss.log $(VIEWS_DIR)/check/model_ff.log
 
 # The hand-off netlist and parasitics timed with each source constraint file
-# and again with its written view, one session each, per mode and corner
-SDC_MODES := func shift views
-SDC_LOGS  := $(foreach mode,$(SDC_MODES),$(foreach corner,ss ff,$(VIEWS_DIR)/check/sdc_$(mode)_$(corner)_written.log))
+# and again with its written view, one session each, per mode, grade and
+# corner
+SDC_LOGS := $(foreach name,$(SDC_NAMES),$(foreach corner,ss ff,$(VIEWS_DIR)/check/sdc_$(name)_$(corner)_written.log))
 
-# $(call check_sdc_view,mode,corner)
+# $(call check_sdc_view,mode_grade,corner)
 define check_sdc_view
-	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SIDE=source VIEWS_DIR=$(VIEWS_DIR) \
-	  $(call layout,scripts/check_sdc_views.tcl,$(VIEWS_DIR)/check/sdc_$(1)_$(2)_source.log)
-	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SIDE=written VIEWS_DIR=$(VIEWS_DIR) \
-	  $(call layout,scripts/check_sdc_views.tcl,$(VIEWS_DIR)/check/sdc_$(1)_$(2)_written.log)
+	$(foreach side,source written,CHECK_MODE=$(word 1,$(subst _, ,$(1))) CHECK_GRADE=$(word 2,$(subst _, ,$(1))) \
+	  CORE_PERIOD=$(period_$(word 2,$(subst _, ,$(1)))) CHECK_CORNER=$(2) CHECK_SIDE=$(side) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call layout,scripts/check_sdc_views.tcl,$(VIEWS_DIR)/check/sdc_$(1)_$(2)_$(side).log)
+	)
 
 endef
 
 check_sdc_views: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_DIR)/check
 	@rm -f $(SDC_LOGS)
-	$(foreach mode,$(SDC_MODES),$(foreach corner,ss ff,$(call check_sdc_view,$(mode),$(corner))))
+	$(foreach name,$(SDC_NAMES),$(foreach corner,ss ff,$(call check_sdc_view,$(name),$(corner))))
 	@grep -h "^sdc:" $(SDC_LOGS)
 	@! grep -q "^sdc: FAIL" $(SDC_LOGS)
 	@! grep -L "^sdc: pass" $(SDC_LOGS) | grep .
@@ -199,6 +226,12 @@ check_stages_synth: export CHECK_DESIGN := synth
 check_stages_synth: $(BUILD)/synth/synth.v
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_synth.log)
 	@grep "^stage" $(BUILD)/logs/check_stages_synth.log
+
+# The placed design with its clock tree, judged by slack
+check_stages_cts: export CHECK_DESIGN := cts
+check_stages_cts: $(BUILD)/cts/cts.odb
+	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_cts.log)
+	@grep "^stage\|^clock" $(BUILD)/logs/check_stages_cts.log
 
 check_floorplan_routed: export CHECK_DESIGN := final
 check_floorplan_routed: $(FINAL).odb
@@ -252,6 +285,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(GRADE) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable
 

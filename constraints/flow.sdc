@@ -15,6 +15,12 @@ source constraints/func.sdc
 # than its shift budget of 3 ns at 10 ns.
 unset_case_analysis [get_ports scan_en]
 
+# Free, scan_en also reaches the pclk flip-flops through the crossing bound
+# of one core period, which no mode has: the functional mode holds it at 0,
+# and the shift mode times it against the pclk shift clock. The bound would
+# steer setup repair onto the scan_en tree, so only its hold check stays.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+
 # ------------------------------------------------------------------------------
 # SRAM inputs
 # ------------------------------------------------------------------------------

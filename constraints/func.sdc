@@ -8,7 +8,11 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000 [get_ports clk]
+# The core period of the grade being built or timed, set by the flow and by
+# each sign-off configuration's modes
+set core_period $::env(CORE_PERIOD)
+
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -91,13 +95,13 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # Every path between the clocks ends at a synchronizer first stage or at a
 # register that loads held data on a synchronized request, so its delay is
 # bounded to one core period regardless of the tree and it needs no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # Held data and synchronizer inputs from the core domain have no hold relation to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Configuration and request paths into the core domain, bounded as above
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # Held data and synchronizer inputs from the APB domain have no hold relation to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -8,6 +8,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# Crossings keep the bound of the grade's functional core period, which the
+# flow and each sign-off configuration set
+set core_period $::env(CORE_PERIOD)
+
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -87,13 +91,13 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # not capture. It keeps the functional bound of one core period and no hold check.
 # scan_en, a core clock port, also enables the pclk chain, and is timed there
 # as a plain path of the shift clock, so these start at registers.
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # Held data and synchronizer inputs from the core domain have no hold relation to pclk
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # Configuration and request paths into the core domain, bounded as above
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # Held data and synchronizer inputs from the APB domain have no hold relation to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

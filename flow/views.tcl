@@ -7,6 +7,7 @@ set clock_tree_built 1
 
 set corner    $::env(VIEWS_CORNER)
 set mode      [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "views"}]
+set grade     $::env(VIEWS_GRADE)
 set views_dir $::env(VIEWS_DIR)
 set final     $build_dir/final/final
 file mkdir $views_dir
@@ -56,7 +57,7 @@ read_sdc  constraints/$mode.sdc
 # flow nor the sign-off script. Port delays count from the clock arrival at
 # the register that sat nearest the mean arrival at this corner, so each
 # corner gets a file of its own. The writer's comment lines are replaced.
-set constraints $views_dir/${mode}_$corner.sdc
+set constraints $views_dir/${mode}_${grade}_$corner.sdc
 write_sdc -digits 6 $constraints
 
 set channel [open $constraints]
@@ -66,7 +67,7 @@ close $channel
 set first [lsearch -not -regexp $lines {^\s*(#|$)}]
 set channel [open $constraints w]
 puts $channel "# [file tail $constraints] : made by make views from the routed layout\
-  and constraints/$mode.sdc at $corner"
+  and constraints/$mode.sdc at $corner, grade $grade (clk $::env(CORE_PERIOD) ps)"
 puts $channel "# Port delays count from the clock arrival at each -reference_pin,\
   the register nearest the mean arrival at $corner"
 puts $channel [join [lrange $lines $first end] "\n"]

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 
 set mode      $::env(CHECK_MODE)
+set grade     $::env(CHECK_GRADE)
 set corner    $::env(CHECK_CORNER)
 set side      $::env(CHECK_SIDE)
 set views_dir $::env(VIEWS_DIR)
@@ -14,8 +15,8 @@ file mkdir $check_dir
 # Any slack of the two sides may differ by this much
 set tolerance_ps 0.5
 
-set written [file join $views_dir ${mode}_$corner.sdc]
-set figures_file [file join $check_dir sdc_${mode}_${corner}_$side.txt]
+set written [file join $views_dir ${mode}_${grade}_$corner.sdc]
+set figures_file [file join $check_dir sdc_${mode}_${grade}_${corner}_$side.txt]
 file delete $figures_file
 
 # ------------------------------------------------------------------------------
@@ -50,7 +51,7 @@ if {$side eq "source"} {
   close $channel
   set calls [regexp -all -inline -line {^\s*(source|at_mean_arrival|mean_clock_arrival)\M.*$} $text]
   if {[llength $calls]} {
-    puts "sdc: FAIL $mode $corner, [file tail $written] does not stand alone: [lindex $calls 0]"
+    puts "sdc: FAIL $mode $grade $corner, [file tail $written] does not stand alone: [lindex $calls 0]"
     exit
   }
   read_sdc $written
@@ -79,7 +80,7 @@ dict for {key slack} $figures {
   puts $channel [list $key [format %.4f $slack]]
 }
 close $channel
-puts "sdc: $mode $corner [dict size $figures] endpoints on the $side side"
+puts "sdc: $mode $grade $corner [dict size $figures] endpoints on the $side side"
 
 if {$side eq "source"} {
   exit
@@ -126,20 +127,20 @@ proc shown {value} {
   return $value
 }
 
-set source_file [file join $check_dir sdc_${mode}_${corner}_source.txt]
+set source_file [file join $check_dir sdc_${mode}_${grade}_${corner}_source.txt]
 if {[catch {read_figures $source_file} source_figures]} {
-  puts "sdc: FAIL $mode $corner, no figures of the source side: $source_figures"
+  puts "sdc: FAIL $mode $grade $corner, no figures of the source side: $source_figures"
   exit
 }
 if {![dict size $source_figures] || ![dict size $figures]} {
-  puts "sdc: FAIL $mode $corner, a side has no timed endpoint"
+  puts "sdc: FAIL $mode $grade $corner, a side has no timed endpoint"
   exit
 }
 
 set faults {}
 
-set format "sdc: %-5s %-2s  %-5s  %-10s  %12s  %12s  %9s  %9s"
-puts [format $format $mode $corner check group "worst source" "worst view" "ends source" "ends view"]
+set format "sdc: %-5s %-5s %-2s  %-5s  %-10s  %12s  %12s  %9s  %9s"
+puts [format $format $mode $grade $corner check group "worst source" "worst view" "ends source" "ends view"]
 set source_groups  [groups $source_figures]
 set written_groups [groups $figures]
 foreach name [lsort -unique [concat [dict keys $source_groups] [dict keys $written_groups]]] {
@@ -153,7 +154,7 @@ foreach name [lsort -unique [concat [dict keys $source_groups] [dict keys $writt
     }
   }
   lassign $values source_worst source_count written_worst written_count
-  puts [format $format $mode $corner $check $group [shown $source_worst] [shown $written_worst] \
+  puts [format $format $mode $grade $corner $check $group [shown $source_worst] [shown $written_worst] \
     $source_count $written_count]
   if {$source_count != $written_count} {
     lappend faults "$check $group has $source_count endpoints from the source and $written_count from [file tail $written]"
@@ -182,16 +183,16 @@ foreach key [lsort -unique [concat [dict keys $source_figures] [dict keys $figur
   }
 }
 if {[llength $largest_key]} {
-  puts [format "sdc: %s %s largest difference %.4f ps at %s" $mode $corner $largest [join $largest_key]]
+  puts [format "sdc: %s %s %s largest difference %.4f ps at %s" $mode $grade $corner $largest [join $largest_key]]
 }
 
 foreach fault [lrange $faults 0 9] {
-  puts "sdc: $mode $corner $fault"
+  puts "sdc: $mode $grade $corner $fault"
 }
 if {[llength $faults]} {
-  puts "sdc: FAIL $mode $corner, [llength $faults] of the figures differ by more than $tolerance_ps ps\
+  puts "sdc: FAIL $mode $grade $corner, [llength $faults] of the figures differ by more than $tolerance_ps ps\
     or in their endpoints"
 } else {
-  puts "sdc: pass $mode $corner, [dict size $written_groups] groups and [dict size $figures]\
+  puts "sdc: pass $mode $grade $corner, [dict size $written_groups] groups and [dict size $figures]\
     endpoints within $tolerance_ps ps"
 }

@@ -41,7 +41,12 @@ proc read_stage_table {file} {
   if {![llength $stages]} {
     error "stages: section 11 of $file holds no table yet"
   }
-  return $stages
+
+  # The windows hold for the core period that the section states
+  if {![regexp {core period of ([0-9]+) ps} [join $lines " "] -> period]} {
+    error "stages: section 11 of $file states no core period for its windows"
+  }
+  return [list $period $stages]
 }
 
 # Reads the table whose first rule is at line rule, appends its stages and
@@ -114,7 +119,7 @@ proc read_table {lines rule heading stages_name} {
   return [expr {$index + 1}]
 }
 
-set stages [read_stage_table doc/specification.rst]
+lassign [read_stage_table doc/specification.rst] window_period stages
 
 # ------------------------------------------------------------------------------
 # Design
@@ -152,9 +157,18 @@ if {$design eq "synth"} {
   load_checkpoint $design
   set_propagated_clock [all_clocks]
   read_spef $parasitics
+} elseif {$design eq "cts"} {
+  load_checkpoint $design
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   load_checkpoint $design
   estimate_parasitics -placement
+}
+
+set period [get_property [get_clocks clk] period]
+if {abs($period - $window_period) > 0.5} {
+  error "stages: the windows are stated for a period of $window_period ps and clk has $period ps"
 }
 
 # ------------------------------------------------------------------------------
@@ -205,7 +219,8 @@ foreach stage $stages {
   # After routing the stages are judged by slack, on the placed design by
   # their windows. On the synthesized netlist, which has no wires yet, the
   # windows are a prediction that is reported and not judged.
-  if {$design eq "final"} {
+  set propagated [expr {$design in {cts final}}]
+  if {$propagated} {
     set inside [expr {$slack > 0}]
   } else {
     set inside [expr {$delay >= $least && $delay <= $most}]
@@ -218,7 +233,7 @@ foreach stage $stages {
   lappend delays $delay
   lappend slacks $slack
   # With a built tree the arrival holds the launching clock's insertion delay
-  set measure [expr {$design eq "final" ? "arrival" : "delay"}]
+  set measure [expr {$propagated ? "arrival" : "delay"}]
   if {$design eq "synth"} {
     set verdict [expr {$inside ? "inside" : "outside"}]
   } else {
@@ -227,6 +242,24 @@ foreach stage $stages {
   puts [format "stage %-24s %-7s %6.1f ps  slack %6.1f ps  window %d to %d  %s  %s" \
     $name $measure $delay $slack $least $most $verdict \
     [get_full_name [[$end path] pin]]]
+
+  # Clock arrival at the launching and the capturing register or SRAM of
+  # the path, and the reconvergence pessimism that the check takes back
+  set launch_clock 0.0
+  set capture_clock 0.0
+  set pessimism 0.0
+  if {$propagated} {
+    set start_cell [[[[$end path] start_path] pin] instance]
+    set clock_pin [lindex [get_pins -quiet -of_objects $start_cell -filter "is_register_clock"] 0]
+    if {$clock_pin eq ""} {
+      error "stages: no clock pin found on [get_full_name $start_cell]"
+    }
+    set launch_clock  [get_property $clock_pin arrival_max_rise]
+    set capture_clock [sta::time_sta_ui [[$end target_clk_path] arrival]]
+    set pessimism     [sta::time_sta_ui [$end crpr]]
+    puts [format "stage %-24s clock   launch %6.1f ps  capture %6.1f ps  pessimism %5.1f ps  skew %6.1f ps" \
+      $name $launch_clock $capture_clock $pessimism [expr {$launch_clock - $capture_clock - $pessimism}]]
+  }
 
   # Which side of the stage is an SRAM, for the report
   set memory {}
@@ -246,7 +279,8 @@ foreach stage $stages {
       lappend path_memory $side
     }
   }
-  dict set measured $name [list $title $heading {*}$points $delay $slack $memory $path_memory]
+  dict set measured $name [list $title $heading {*}$points $delay $slack $memory $path_memory \
+    $launch_clock $capture_clock $pessimism]
 }
 
 if {[llength $delays]} {
@@ -382,7 +416,8 @@ lappend text \
   [rst_section "1. Timing basis"] \
   "" \
   [rst_paragraph "The macro is timed at SS with the extracted parasitics, propagated clocks,\
-   the functional constraints and their derates. The stages and their\
+   the functional constraints and their derates, at a core period of\
+   [format %.0f $period] ps. The stages and their\
    registers are those of the register stage tables of the specification.\
    For each stage the worst setup path from any of its start registers to\
    any of its end registers is given, with its start and end register, or\
@@ -422,6 +457,23 @@ lappend text [rst_section "$number. Stage balance"] "" \
    tightest and the loosest stage are compared in the next table with the\
    specification's limit on their spread."] "" \
   [rst_table {Figure Stage "Slack ps"} $rows] ""
+
+incr number
+set rows {}
+dict for {name figures} $measured {
+  lassign $figures title subsection start finish delay slack memory path_memory launch_clock capture_clock \
+    pessimism
+  lappend rows [list $name $title [format %.1f $launch_clock] [format %.1f $capture_clock] \
+    [format %.1f $pessimism] [format %.1f [expr {$launch_clock - $capture_clock - $pessimism}]] \
+    [format %.1f $slack]]
+}
+lappend text [rst_section "$number. Clock arrival"] "" \
+  [rst_paragraph "The clock arrives at the launching and the capturing register or SRAM of\
+   each stage's worst path as given in the next table, from the clock edge\
+   at the port, the launch at its latest and the capture at its earliest.\
+   The check takes the reconvergence pessimism of the two back, so the skew\
+   that the path loses is the launch less the capture and the pessimism."] "" \
+  [rst_table {Stage Name "Launch ps" "Capture ps" "Pessimism ps" "Skew ps" "Slack ps"} $rows] ""
 
 incr number
 set rows {}

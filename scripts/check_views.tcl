@@ -66,7 +66,7 @@ if {$side eq "flat"} {
   read_verilog $views_dir/$design_top.v
   link_design  $design_top
   read_spef    $views_dir/$design_top.spef
-  read_sdc $views_dir/views_$corner.sdc
+  read_sdc $views_dir/views_${::env(VIEWS_GRADE)}_$corner.sdc
 } else {
   read_lef     $views_dir/$design_top.lef
   read_liberty -corner $corner $views_dir/${design_top}_$corner.lib
