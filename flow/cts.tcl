@@ -17,8 +17,10 @@ file mkdir $report_dir
 # upper levels of the tree run
 set_wire_rc -clock -layer $clock_layer
 
-# LVT buffers keep the insertion delay, and with it the OCV between launch
-# and capture, lower than the RVT ones that the builder would pick
+# SLVT buffers keep the insertion delay, and with it the derates on the
+# part of the tree that launch and capture do not share, lower than the LVT
+# or RVT ones. At the 0.909 ns period they took the tree from 286 - 299 ps to
+# 242 - 258 ps at SS.
 # Each SRAM's clock gate stands beside the SRAM's clock pin and drives it
 # alone over a few microns (floorplan). Its delay into that pin is the one
 # that the specification gives and that the tree reaches the gate early by;

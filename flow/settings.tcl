@@ -80,9 +80,14 @@ proc read_libraries {} {
   }
 }
 
+# How much area repair may spend for a share of the period. OpenROAD's
+# repair has no such price, and a hook of the layout tool may set one.
+proc set_repair_price {} {}
+
 proc load_checkpoint {stage} {
   read_libraries
   read_db $::build_dir/$stage/$stage.odb
+  set_repair_price
   read_sdc $::func_sdc
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
@@ -109,6 +114,7 @@ proc load_corners {stage} {
     read_liberty -corner ff $lib
   }
   read_db $::build_dir/$stage/$stage.odb
+  set_repair_price
   read_sdc $::flow_sdc
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
@@ -208,8 +214,8 @@ set place_density  0.60
 # Times in ps. The skew limit stays inside sign-off's window of 30 ps around
 # the mean arrival, which the port registers must keep.
 set clock_layer    M5
-set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers  {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 20
 
 # The scan paths meet hold narrowly at FF, so every ps of hold margin costs
