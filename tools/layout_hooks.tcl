@@ -20,3 +20,12 @@ proc repair_hold {margin} {
 proc repair_stage_windows {} {
   repair_timing -setup -setup_margin 0 -few_cells
 }
+
+# laypnr's repair prices 1 % of the period at 1.2 % of area unless told
+# otherwise. At the 0.909 ns period it stopped after the clock tree with the
+# clock missed by 52 ps and 15,300 um2 of the core free (RSZ-9933, which
+# names this setting). At 10 % every stage closed with about 50 ps in hand
+# after routing, for 0.1 % more area and SLVT on a quarter of the cells.
+proc set_repair_price {} {
+  set_opt_config -area_per_period 10
+}
