@@ -33,7 +33,7 @@ $(shell mkdir -p $(BUILD) && \
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_cts check_stages_routed stage_report \
-        check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable function clean
+        check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable port_paths function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -213,6 +213,7 @@ equivalence: $(PLACED).odb
 
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def
+	$(GRADE) --early $(PLACED).def
 
 check_floorplan: $(PLACED).odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
@@ -267,6 +268,11 @@ ram_gates: $(FINAL).odb
 	$(call layout,scripts/ram_gates.tcl,$(BUILD)/logs/ram_gates.log)
 	@grep "^ram_gates:" $(BUILD)/logs/ram_gates.log
 
+# Setup slack of the H and vector input ports, routed, at SS
+port_paths: $(FINAL).odb
+	$(call layout,scripts/port_paths.tcl,$(BUILD)/logs/port_paths.log)
+	@grep "^ports:" $(BUILD)/logs/port_paths.log
+
 # The routed stage check, which also writes the stage slack report when
 # every stage passes
 STAGE_REPORT ?= doc/stage_slack.rst
@@ -277,8 +283,10 @@ stage_report: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/stage_report.log)
 	@grep "^stage\|^clock" $(BUILD)/logs/stage_report.log
 
+# The grade's bench runs clk at 0.909 ns
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100
 
 # The whole flow again from synthesis, then every check of sign-off
 signoff:
@@ -287,7 +295,7 @@ signoff:
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(GRADE) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
-	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable
+	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
 
 # ------------------------------------------------------------------------------
 # Continuous integration
