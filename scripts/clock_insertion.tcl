@@ -62,3 +62,57 @@ proc report_insertion {corner label} {
 report_insertion $corner ""
 unset_timing_derate
 report_insertion $corner ", without derates"
+
+# ------------------------------------------------------------------------------
+# Gated subtrees
+# ------------------------------------------------------------------------------
+
+# Registers by the clock gate that they hang behind, through the tree's
+# buffers, or by the root where none is. The mean arrival of each group
+# without derates shows how the tree balances the gated subtrees.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while 1 {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "insertion: a clock path passes $master at [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set block [ord::get_db_block]
+set groups {}
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock"] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set source [clock_source [$inst findITerm [get_property $pin name]]]
+  dict lappend groups $source [get_property $pin arrival_max_rise]
+}
+set means {}
+dict for {source arrivals} $groups {
+  if {[llength $arrivals] < 2} continue
+  lappend means [list $source [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+if {![llength $means]} {
+  error "insertion: no gated subtree of clk found"
+}
+set means [lsort -real -index 1 $means]
+lassign [lindex $means 0] first_source first_mean first_count
+lassign [lindex $means end] last_source last_mean last_count
+puts [format "insertion: clk   %s %d groups of registers by clock gate, means %.1f to %.1f ps, spread %.1f ps, without derates" \
+  $corner [llength $means] $first_mean $last_mean [expr {$last_mean - $first_mean}]]
+puts [format "insertion: clk   %s earliest group %s (%d registers), latest %s (%d registers)" \
+  $corner $first_source $first_count $last_source $last_count]
