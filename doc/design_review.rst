@@ -15,7 +15,9 @@ in it. They worked concrete cases through it by hand and reported only faults
 that they could show with a failing case. A second reading of the plan added
 three cases on sequencing and resets. The change of release 1.1, the clock
 gates of the SRAMs, was reviewed in the same way, and its findings are P1 to
-P3. Every finding is kept here with its fix and the test or run that covers
+P3. The change of release 1.2, the speed grade at 1.1 GHz on the same
+layout, was reviewed against the implemented design of release 1.1, and its
+findings are S1 to S7. Every finding is kept here with its fix and the test or run that covers
 it.
 
 The following budgets were recomputed and found to close: 136 complex
@@ -192,3 +194,63 @@ runs are named by their ``+test`` argument.
        (108, of them ten at the SRAMs).
      - scan shift simulation through all 16 chains and sign-off's structure
        check on runs 10 and 11
+   * - S1
+     - Release 1.2: the shift constraints bound both crossings at 1.0 ns,
+       and the grade's limit on the longest ``set_max_delay`` is 0.909 ns in
+       every mode, so the grade's constraint check fails in ``shift``.
+     - serious
+     - Both modes take the core period from ``CORE_PERIOD``, which each
+       sign-off configuration sets in its mode tables (1000 and 909), and
+       the crossing bounds of ``func`` and ``shift`` follow it.
+     - sign-off of both configurations in both modes, runs 12 and 13
+       (constraint and exception checks)
+   * - S2
+     - Release 1.2: both configurations would read one design description
+       with ``clk`` at 1.0 ns, so the grade's power and drop would be those
+       of the workload at 1.0 GHz.
+     - serious
+     - The grade configuration reads its own design description with
+       ``clk`` at 0.909 ns, so its bench, workload, power and drop run at
+       1.1 GHz.
+     - power check of the grade configuration, runs 12 and 13, with its
+       workload time 0.909 times that of the base grade (run 12 record)
+   * - S3
+     - Release 1.2: the apply front end (A1 to A3) and the G buffer's ``ce``
+       check keep 6 to 19 ps at 0.909 ns and have no lever.
+     - serious
+     - These four are budgeted as stages that need time, with an aim of
+       30 ps or more at 0.909 ns after routing, and reported after each
+       lever of the closure.
+     - stage slack report and SRAM clock gate report of run 12, lever tables
+       in the run 12 record
+   * - S4
+     - Release 1.2: the RTL move named for E2 does not touch E2's worst path,
+       the decode of ``issue_control`` into the B select.
+     - serious
+     - The RTL move, if one is needed, holds the decoded select and negate
+       fields in the control table. The layout levers closed E2 with
+       69.8 ps on the placed design and more after routing, so the RTL was
+       not changed.
+     - stage slack report of run 12 (E2)
+   * - S5
+     - Release 1.2: the placement windows keep their bound of 850 ps, so
+       placement repair leaves A2 to A4 near 790 ps, over a 0.909 ns window.
+     - minor
+     - The bound follows the period (period less 150 ps).
+     - placed stage check of runs 12 and 13
+   * - S6
+     - Release 1.2: the input ports' slack at 0.909 ns was not budgeted
+       (``h_valid`` about +31 ps, ``h_data`` +44 ps).
+     - minor
+     - The port paths are in the budget of the speed grade and reported in
+       the run record.
+     - sign-off of the grade configuration, runs 12 and 13, and the port
+       path table of the run 12 record
+   * - S7
+     - Release 1.2: the configuration's arrival after a core reset is stated
+       in core cycles, but the handshake runs on ``pclk``.
+     - minor
+     - Cycle figures that follow from ``pclk`` are given for each grade
+       (block specification, section 13.5).
+     - the locked bench at 0.909 ns in the grade configuration (run
+       ``core_reset``), runs 12 and 13

@@ -11,8 +11,11 @@ Fuzhou-MMSE 4x4 MIMO MMSE detector
 =========
 
 Fuzhou-MMSE is the 4x4 MIMO MMSE detector of a 5G NR handset modem, built as
-one flat ASAP7 macro, ``fuzhou_mmse``, clocked at 1.0 GHz. The modem carries
-two instances, one for each 100 MHz carrier.
+one flat ASAP7 macro, ``fuzhou_mmse``. One layout is signed off at two speed
+grades, with ``clk`` at 1.0 GHz (the base grade) and at 1.1 GHz (the
+1.1 GHz grade). The grades share the function, the cycle counts, the
+outline, the pins and every other limit. The modem carries two instances,
+one for each 100 MHz carrier.
 
 For every resource block (up to 273 in a slot) the channel estimator writes
 the four columns of the channel matrix H. The filter engine computes the
@@ -802,9 +805,10 @@ repair take their share.
 On the synthesized netlist the windows are a prediction only. That netlist
 has no wires, and its cells are sized for ideal timing, so placement repair
 still moves each stage by tens of ps. The stage check reports its figures
-there and does not judge them. Four stages lie above their windows on it
-(E3 864.3, E5 851.8, E8 862.4 and A6 868.5 ps, synthesis of the frozen RTL),
-and all four lie inside them once placed.
+there and does not judge them. On the netlist synthesized for 909 ps, nine
+stages lie above their windows (E2 805.3, E3 797.7, E4 770.0, E5 842.6, E8
+796.2, E9 775.8, A3 755.1, A4 741.9 and A6 805.0 ps), and all lie inside
+them once placed (run 12).
 
 Every stage does part of the work, so no register stage inside the filter
 or apply latency only carries data. From and To name the registers of a
@@ -942,14 +946,20 @@ takes ``clk`` through its own clock gate (section 12), which passes the edges
 that follow a cycle with the SRAM's ``ce`` high, and every edge in scan
 shift.
 
-=======  =======  ==========================================================
-Clock    Period   Logic
-=======  =======  ==========================================================
-clk      1.0 ns   H port, H buffer, sequencer, filter engine, G buffer,
-                  apply unit, core side of the APB registers
-pclk     5.0 ns   APB slave, CONTROL, MODULATION, status copy, APB side of
-                  the crossings
-=======  =======  ==========================================================
+=======  ================  ==========================================================
+Clock    Period            Logic
+=======  ================  ==========================================================
+clk      1.0 ns, 0.909 ns  H port, H buffer, sequencer, filter engine, G buffer,
+                           apply unit, core side of the APB registers
+pclk     5.0 ns            APB slave, CONTROL, MODULATION, status copy, APB side of
+                           the crossings
+=======  ================  ==========================================================
+
+The period of ``clk`` is 1.0 ns at the base grade and 0.909 ns at the
+1.1 GHz grade. Every cycle count of this specification holds at both, and
+a time that follows from the core cycles (the 16.9 us of a slot at 1.1 GHz,
+18.6 us at 1.0 GHz) scales with the period. The APB clock and the scan shift
+clock (100 MHz on both clock ports) are the same at both grades.
 
 13.2 Reset registers
 --------------------
@@ -1039,9 +1049,12 @@ The core holds no configuration after its own reset, so ``cfg_valid`` is 0
 and stays 0 until a message arrives. The APB side sends whenever its
 synchronized copy of ``cfg_valid`` is 0 and its handshake is idle, and a
 request that was waiting when the core reset is captured as soon as the core
-leaves reset. The configuration is then in the core within 25 core cycles of
-the first edge that samples ``rst_n`` high, whatever the handshake was doing
-when the reset came, and ``h_ready`` and ``rx_ready`` follow one cycle later.
+leaves reset. The configuration is then in the core within 25 ns of the
+first edge that samples ``rst_n`` high, whatever the handshake was doing
+when the reset came, and ``h_ready`` and ``rx_ready`` follow one core cycle
+later. The handshake runs on ``pclk``, so the bound is fixed in time and not
+in core cycles: it is 25 core cycles at the base grade and 28 at the
+1.1 GHz grade.
 No toggle parity is kept on either side, so a reset of one domain cannot
 leave the two sides out of step.
 
@@ -1062,6 +1075,8 @@ sign-off report and its routed database, which the release run (run 8)
 rebuilt byte for byte. Release 1.1 (run 10) keeps the outline, the SRAM row,
 the pins and the grid, and adds the SRAM clock gates in the channels
 (section 14.6.1); its routed utilization is 56.07% with 51,359 placed cells.
+The layout of the 1.1 GHz grade (run 12) keeps all of these as well, and
+its routed utilization is 56.34% with 52,012 placed cells.
 
 14.1 Outline
 ------------
@@ -1213,27 +1228,34 @@ M1, M2   horizontal   0.018        rails of the cell rows
 The vias from M5 to M8 have a cut pitch of 80 nm and those from M8 to M9 of
 114 nm, to keep the cuts at the spacing of the rules.
 
-The static drop of run 10 (release 1.1) is given in the next table, with
-that of run 6 (release 1.0). Sign-off feeds each net over its M9 pins alone
-(66 shapes of VDD, 69 of VSS), with ideal supplies there, at the typical
-corner (0.70 V).
+The static drop of run 12 at both grades is given in the next table, with
+that of run 10 (release 1.1) and run 6 (release 1.0). Sign-off feeds each net
+over its M9 pins alone (66 shapes of VDD, 69 of VSS), with ideal supplies
+there, at the typical corner (0.70 V).
 
-=====  ===========  =======  ==========  ==========================================
-Net    Drop         mV       Run 6       Worst point
-=====  ===========  =======  ==========  ==========================================
-VDD    0.88%        6.1      1.61%       H buffer SRAM, bank 2 (65.46, 43.18 um)
-VSS    0.89%        6.3      1.56%       G buffer SRAM, bank 3 (195.78, 43.18 um)
-=====  ===========  =======  ==========  ==========================================
+=====  ===============  ===============  ======  ======  ==========================================
+Net    Run 12, 1.1 GHz  Run 12, 1.0 GHz  Run 10  Run 6   Worst point at 1.1 GHz
+=====  ===============  ===============  ======  ======  ==========================================
+VDD    0.96% (6.7 mV)   0.88% (6.1 mV)   0.88%   1.61%   leaf clock buffer at (198.45, 110.43 um)
+VSS    0.90% (6.3 mV)   0.89% (6.3 mV)   0.89%   1.56%   G buffer SRAM, bank 3 (195.78, 43.18 um)
+=====  ===============  ===============  ======  ======  ==========================================
 
 The specification's limit is a static drop within 3% on each rail, with each
-SRAM taken at 3 mW when active, and both rails stay within it. Because the
-drops of the macro and of the modem's grid add, the modem is left 2.12% on
-VDD and 2.11% on VSS (integration notes, section 4).
+SRAM taken at 3 mW when active, and both rails stay within it at both
+grades. At 1.0 GHz the worst VDD point is the H buffer SRAM of bank 2
+(65.46, 43.18 um). Because the drops of the macro and of the modem's grid
+add, the modem is left 2.04% on VDD and 2.10% on VSS at the 1.1 GHz grade
+(integration notes, section 4).
 
 The power and the drop rest on one basis: the typical corner, the activity
-of the testbench's workload run and the typical-only SRAM model. The power
-check of run 10 gives 41.80 mW, against the goal of at most 50 mW of
-release 1.1, and the ten SRAMs take 32.50 mW of it. That share is the power
+of the testbench's workload run at the grade's clock and the typical-only
+SRAM model. The power check of run 12 gives 43.60 mW at 1.1 GHz and
+42.53 mW at 1.0 GHz, against the goal of at most 50 mW at either grade, and
+the ten SRAMs take 32.62 and 32.51 mW of it. The standard cells take
+10.98 mW at 1.1 GHz (clock network 1.64, registers 2.56 and logic 6.77 mW)
+and 10.02 mW at 1.0 GHz (1.50, 2.34 and 6.18 mW), of which 1.48 mW is
+leakage. The figures of the rest of this paragraph are those of run 10
+(release 1.1 at 1.0 GHz, 41.80 mW), in which the ten SRAMs take 32.50 mW. That share is the power
 that the SRAM's Liberty view gives for the workload, 0.32 to 0.33 mW for a
 G SRAM and 0.14 to 0.18 mW for an H SRAM (2.50 mW for the ten, of which
 1.29 mW is leakage), plus the 3 mW of the limit, which sign-off adds to every
@@ -1287,7 +1309,11 @@ The routed netlist of run 6 holds 402 hold buffers (instances named ``hold*``),
 322 from hold repair after the clock tree and 80 from the ECO stage, against
 3,877 in run 4. Of them, 307 are hold delay cells and 95 are buffers. Traced
 through their strings, 120 end at scan inputs, 195 at flip-flop data inputs,
-55 at SRAM inputs and 32 at other gates.
+55 at SRAM inputs and 32 at other gates. The layout of the 1.1 GHz grade
+(run 12) holds 360, 338 from the clock tree stage and 22 from the ECO stage
+(480 in run 10). By what they drive, 146 serve scan inputs alone, 19 SRAM
+write data, 113 flip-flop data inputs and 65 other gates, and 17 are later
+links of a string.
 
 scan_en drives a tree of BUFx4f buffers built by location, with at most 24
 loads on each buffer. In run 6 the tree had 323 buffers at the leaves, 16
@@ -1295,7 +1321,8 @@ above them and one at the root, and reached the 7,379 scan enables and the
 96 clock gate test enables; in run 10 it has 324 leaves and reaches the 108
 clock gate test enables of release 1.1 as well. Timing repair resizes the
 buffers, and in run 6 the root is a BUFx12f and the leaves range from BUFx2
-to BUFx16f (BUFx2 to BUFx24 in run 10). The shift mode times the
+to BUFx16f (BUFx2 to BUFx24 in run 10, BUFx2 to BUFx16f in run 12, where 329
+of the tree's 341 buffers are SLVT). The shift mode times the
 tree against the shift clock (integration notes, section 7).
 
 14.6 Clock gating
@@ -1318,8 +1345,10 @@ one for the modes on a written filter. Each register still selects its own
 next value, so the gate only removes edges at which nothing changes.
 
 The figures of the rest of this section come from the routed database of
-run 10 with its extracted parasitics (``make ram_gates``), against the
-release database of run 8 where they are compared.
+run 12 with its extracted parasitics (``make ram_gates``), against run 10
+(release 1.1) where they are compared. Slacks are given at the 1.1 GHz
+grade; at 1.0 GHz each setup slack is 91 ps larger and each hold slack the
+same.
 
 14.6.1 SRAM clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1337,7 +1366,8 @@ input transition of 50 ps at SS and 30 ps at FF, the LVT ICGx2 takes about
 90 ps at SS and 42 ps at FF, the ICGx4 about 62 ps and 31 ps with an output
 transition of 84 ps at SS, and the next larger gate saves under 4 ps. The
 ICGx4 is used. On the routed design its delay from the clock pin to the SRAM
-pin is 56.1 to 57.6 ps at SS and 28.7 to 30.0 ps at FF, wire included.
+pin is 55.7 to 57.8 ps at SS and 28.4 to 30.3 ps at FF, wire included
+(56.1 to 57.6 ps and 28.7 to 30.0 ps in run 10).
 
 The tree builder takes each gate's clock pin as a sink and reaches it
 earlier than the registers by the gate's delay, so that the SRAM pin keeps
@@ -1345,49 +1375,58 @@ its place against the registers. The arrival at each SRAM pin against the
 mean arrival at the register clock pins is given in the next table (ps).
 
 =====  ============  ============  ============  ============
-SRAM   Run 8, SS     Run 10, SS    Run 8, FF     Run 10, FF
+SRAM   Run 10, SS    Run 12, SS    Run 10, FF    Run 12, FF
 =====  ============  ============  ============  ============
-H0     -1.2          -1.8          -1.7          -3.0
-H1     -1.2          -2.5          -1.7          -3.7
-H2     -7.0          +1.1          -6.2          -0.2
-H3     -7.3          +0.8          -6.5          -0.3
-H4     -3.5          -2.6          -2.5          -4.3
-G0     -3.7          -3.1          -2.6          -4.7
-G1     -0.9          -5.8          -0.3          -7.6
-G2     -1.0          -6.9          -0.3          -8.8
-G3     -0.8          -3.4          -0.6          -5.1
-G4     -1.2          -3.6          -0.9          -5.2
+H0     -1.8          -4.8          -3.0          -7.9
+H1     -2.5          -5.3          -3.7          -8.3
+H2     +1.1          -8.6          -0.2          -11.8
+H3     +0.8          -7.7          -0.3          -10.8
+H4     -2.6          -5.6          -4.3          -8.8
+G0     -3.1          -3.6          -4.7          -8.0
+G1     -5.8          -1.4          -7.6          -5.9
+G2     -6.9          -3.2          -8.8          -8.6
+G3     -3.4          -4.9          -5.1          -10.6
+G4     -3.6          -5.2          -5.2          -10.8
 =====  ============  ============  ============  ============
 
-The register mean lies at 236.3 ps at SS and 140.7 ps at FF in run 10,
-against 222.9 and 131.6 ps in run 8, and the SRAM pins themselves arrive 7.5
-to 21.6 ps later at SS and 0.6 to 15.3 ps later at FF than in run 8, as the
-whole tree does.
+The register mean lies at 263.5 ps at SS and 166.0 ps at FF in run 12,
+against 236.3 and 140.7 ps in run 10, as the whole tree is later
+(integration notes, section 3).
 
-Hold at the SRAM inputs rests on the tree and not on the write buses: the
-clock tree stage of run 10 put 18 hold buffers on SRAM write data (19 in the
-release layout). The ECO stage on the extracted parasitics added 72 more
-(32 in the release layout), so the routed design carries 90 hold buffers on
-SRAM write data and one on an SRAM address, against 51 on write data in runs
-6 and 8. 48 of them serve the two westmost H SRAMs (H0 and H1), whose write
-data come from the H port's entry registers, and 22 the G SRAMs G0 and G1.
-The rise from the release was not traced further than this count.
+Hold at the SRAM inputs rests on the tree and on the way hold is repaired.
+Run 10 carried 90 hold buffers on SRAM write data, against 51 in runs 6 and
+8, and the rise was traced on rebuilds of both releases (run 12 record,
+section 2). The tree placed the H port's entry registers a few ps earlier
+and the H2 and H3 SRAM pins 8 ps later against the register mean, both
+inside its skew limit. The placement estimate of the clock tree stage gives
+the long write data wires 26 to 54 ps more delay than extraction, so these
+paths only fail hold on the extracted wires, and the ECO stage repairs them
+one SRAM load at a time, which speeds the other loads of the bit and
+carries the repair down the bit. With the tree of run 12 the clock tree
+stage put 16 hold buffers on SRAM write data and the ECO stage 3, 19 in
+all.
 
 Each ``ce`` reaches the gate's enable, whose check is against the gate's
 early clock, so the path loses the gate's delay. The G buffer's ``ce`` starts
 at the apply unit's port block register and the engine's write handshake,
 and the H buffer's at the H port and the engine's read controls. The worst
-enable setup slack at SS is +106.3 ps in the G buffer and +285.0 ps in the H
-buffer, and the worst enable hold slack at FF +153.9 ps and +106.8 ps.
+enable setup slack at SS at 1.1 GHz is +121.8 ps in the G buffer and
++213.1 ps in the H buffer (+106.3 and +285.0 ps at 1.0 GHz in run 10), and
+the worst enable hold slack at FF +140.5 ps and +128.8 ps.
 
 14.7 Threshold voltages
 -----------------------
 
 Cells come from the LVT, SLVT and RVT libraries, and flip-flops from LVT
-alone. SLVT takes 3,943 of 46,687 synthesized cells (8.4%) and, by the
-routed floorplan check of run 6, 5,256 of 51,362 routed cells (10.2%),
-against a limit of 35%. Both counts leave out taps, fill and SRAMs. The
-floorplan check measures the share on the placed and on the routed design.
+alone. In release 1.0, SLVT took 3,943 of 46,687 synthesized cells (8.4%)
+and, by the routed floorplan check of run 6, 5,256 of 51,362 routed cells
+(10.2%), against a limit of 35%. The layout of the 1.1 GHz grade is
+synthesized for 0.909 ns, its repair pays more area for period (run 12
+record), and its clock tree is built of SLVT buffers. SLVT then takes 6,718
+of 47,226 synthesized cells (14.2%), 15,272 of 51,641 placed cells (29.6%)
+and 14,072 of 52,012 routed cells (27.1%). The counts leave out taps, fill
+and SRAMs. The floorplan check measures the share on the placed and on the
+routed design.
 
 15. Accuracy
 ============

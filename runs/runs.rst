@@ -27,12 +27,24 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 6    chain order fixed               sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
 7    scan pins held to stripes       sign-off   +50.4   0        +5.1  0         0    7,643  56.06%  51,370
 8    release 1.0, fresh clone        sign-off   +41.9   0        +4.5  0         0    7,625  56.01%  51,362
-9    power of the release database  power      +41.9   0        +4.5  0         n/a  7,625  56.01%  51,362
+9    power of the release database   power      +41.9   0        +4.5  0         n/a  7,625  56.01%  51,362
 10   SRAM clock gates, release 1.1   sign-off   +37.6   0        +3.9  0         0    7,650  56.07%  51,359
 11   release 1.1, fresh clone        sign-off   +37.6   0        +3.9  0         0    7,650  56.07%  51,359
+12a  0.909 ns, flow of release 1.1   tree       -52.6   -3,823   n/a   n/a       n/a  7,714  n/a     51,961
+12b  12a, tree of SLVT buffers       tree       -48.5   -4,280   n/a   n/a       n/a  7,685  n/a     51,807
+12c  12a, skew limit 10 ps           tree       -52.6   -3,823   n/a   n/a       n/a  7,714  n/a     51,961
+12d  12a, repair price 10%           ECO        +49.5   0        +5.1  0         0    7,765  n/a     52,060
+12e  12d, placement price default    ECO        +36.8   0        +5.1  0         0    7,720  n/a     51,847
+12f  12b and 12d, lane regions       tree       +19.8   0        n/a   n/a       n/a  7,905  n/a     54,478
+12   12b and 12d, both grades        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
+Runs 12a to 12f are the trials of the 1.1 GHz grade, each on the same
+synthesized netlist at 0.909 ns and recorded in run 12's record; their WNS
+at the tree stage is the flow's worst slack of clk, and 12f's WNS is that of
+its worst register stage. Run 12 is signed off at both grades on one
+layout, and its WNS is that of the 1.1 GHz grade (+142.1 ps at 1.0 GHz).
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
