@@ -12,11 +12,12 @@ Fuzhou-MMSE integration notes
 
 ``fuzhou_mmse`` is a hard macro of 244.62 x 163.08 um (39,893 um2, aspect
 1.500), of which the modem places two instances, one for each 100 MHz
-carrier. These notes describe release 1.1. Their figures come from run 10,
-whose routed database the release run (run 11) rebuilt byte for byte, so they
-are the figures of the released views. Release 1.1 gates the SRAM clocks and
-keeps the outline, the pins and the abstract of release 1.0: its LEF is the
-same file. The ten SRAMs lie along the south edge and the logic in a band above
+carrier. These notes describe release 1.2, one layout signed off at two
+speed grades: ``clk`` at 1.0 GHz (the base grade) and at 1.1 GHz. Their
+figures come from run 12, whose routed database the release run rebuilt, so
+they are the figures of the released views. Release 1.2 keeps the outline,
+the pins and the abstract of releases 1.0 and 1.1: its LEF is the same
+file. The ten SRAMs lie along the south edge and the logic in a band above
 them. The west and east pins sit beside that band, and the south edge has
 none. The pins are placed by edge as the next table gives, with their spans
 in macro coordinates as the abstract gives them.
@@ -38,7 +39,7 @@ Signals use M1 to M7 only. The supply mesh inside the macro is M8
 (horizontal) and M9 (vertical), and the VDD and VSS pins are its M9 straps,
 which run the full height of the macro. Each strap is 1.2 um wide with a
 pitch of 10.8 um for each net, and the VDD and VSS straps alternate 5.4 um
-apart. The straps of the layout, the same in releases 1.0 and 1.1, are given
+apart. The straps of the layout, the same in releases 1.0 to 1.2, are given
 in the next table, as x ranges in macro coordinates.
 
 =====  ======  ================  ================
@@ -102,32 +103,41 @@ Timing model, FF    ``fuzhou_mmse_ff.lib``              0.77 V, 0 C, with supply
 Netlist             ``fuzhou_mmse.v``                   routed netlist with scan and clock tree
 Parasitics          ``fuzhou_mmse.spef``                extracted from the routed layout
 Layout              ``fuzhou_mmse.gds``                 standard cells drawn, SRAMs as abstracts
-Constraints         ``func_ss.sdc``, ``func_ff.sdc``    functional mode, one corner in each file
-Constraints         ``shift_ss.sdc``, ``shift_ff.sdc``  scan shift mode, one corner in each file
-Model constraints   ``views_ss.sdc``, ``views_ff.sdc``  functional mode without driving cells, as the
-                                                        timing models were written
+Constraints         ``func_GRADE_CORNER.sdc``           functional mode, one grade and corner in each file
+Constraints         ``shift_GRADE_CORNER.sdc``          scan shift mode, one grade and corner in each file
+Model constraints   ``views_g1100_ss.sdc``,             functional mode without driving cells, as the
+                    ``views_g1100_ff.sdc``              timing models were written
 ==================  ==================================  ===============================================
 
+GRADE is ``g1000`` for the base grade (``clk`` at 1.0 ns) and ``g1100`` for
+the 1.1 GHz grade (``clk`` at 0.909 ns), and CORNER is ``ss`` or ``ff``. The
+two grades differ in the period of ``clk`` and in the bound of one core
+period on the crossings between ``clk`` and ``pclk``, in both modes. Every
+other line of a grade's file is the same. A top level that runs the macro at
+1.0 GHz reads the ``g1000`` files, and one that runs it at 1.1 GHz the
+``g1100`` files. The abstract, the timing models, the netlist, the
+parasitics and the GDS serve both grades: the models' arcs do not depend on
+the period, since they hold no path between the two clocks and their setup
+and hold arcs come from the port registers alone.
+
 ``make views`` writes the constraints of each mode as plain SDC, one file
-for each corner: ``func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc`` and
-``shift_ff.sdc``, and ``views_ss.sdc`` and ``views_ff.sdc``, from which the
-timing models are written. Each file is written out by the timer in a
+for each grade and corner (``func_g1000_ss.sdc`` to ``shift_g1100_ff.sdc``),
+and ``views_g1100_ss.sdc`` and ``views_g1100_ff.sdc``, from which the timing
+models are written. Each file is written out by the timer in a
 session that holds the routed layout, its parasitics and the source
 constraints at that corner alone. It holds the clocks as propagated, every
 port delay, load, driving cell, derate, case analysis and exception, and it
 sources no other file. The two model files carry no driving cells. Every
 port delay counts from the clock arrival at a named reference pin, the clock
 pin of the register nearest the mean arrival at that corner. That register
-differs between the corners (for clk in run 10,
-``u_sequencer.block_mod[26][1]`` at SS and ``u_sequencer.written[61]`` at
-FF in the functional files), so each file is read only in a session or scene
+differs between the corners, so each file is read only in a session or scene
 of its own corner. The files name pins inside the macro and serve flat timing of the
 routed netlist with its SPEF. ``make check_sdc_views`` times that netlist
 once with the source constraints and once with each written file, for each
-mode and corner, and allows 0.5 ps between the two at every endpoint. On the
-views of run 10 every file agreed with its source within 0.0001 ps, over
-32,805 endpoints in the functional and model files and 47,779 in the shift
-files.
+mode, grade and corner, and allows 0.5 ps between the two at every endpoint.
+On the views of run 12 each of the ten files agreed with its source within
+0.5 ps at all of its 32,805 endpoints in the functional and model files and
+47,779 in the shift files.
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model took the slow corner's
@@ -144,13 +154,13 @@ rest on that model are listed in section 9.
 the model as an instance in a top level that carries the ports straight to
 it, with the same constraints. It compares every setup, hold and output arc
 of both and allows 5 ps or 2%, whichever is larger. The results on the views
-of run 10 are given in the next table.
+of run 12 are given in the next table.
 
 =======  =====  ===============  ==============================
 Corner   Arcs   Largest error    Arc
 =======  =====  ===============  ==============================
-SS       1,900  +0.90 ps         paddr[5], setup, falling
-FF       1,900  +0.82 ps         paddr[5], setup, rising
+SS       1,900  -0.89 ps         paddr[9], setup, falling
+FF       1,900  +0.99 ps         paddr[7], setup, rising
 =======  =====  ===============  ==============================
 
 3. Clocks and timing at the boundary
@@ -158,48 +168,55 @@ FF       1,900  +0.82 ps         paddr[5], setup, rising
 
 ``clk`` and ``pclk`` have no phase relation. Every crossing between them lies
 inside the macro and is closed there, and the models hold no arc between the
-two clocks. In the shift mode both clocks run at 100 MHz. The clocks are given
-in the next table, with the insertion delay from the pin to the register clock
-pins of the routed database of run 10, with its parasitics and the functional
-constraints (a BUFx4 driving the pin). The delays are those of a rising edge,
+two clocks. In the shift mode both clocks run at 100 MHz at either grade.
+The clocks are given in the next table, with the insertion delay from the pin
+to the register clock pins of the routed database of run 12, with its
+parasitics and the functional constraints (a BUFx4 driving the pin). The
+insertion delay is the same at both grades. The delays are those of a rising edge,
 with the early derate on the least and the late derate on the largest, so
 the spread holds the derates as well as the skew of the tree. At SS they
 come from ``make clock_insertion``, which loads each corner in a session of
 its own.
 
-=====  ======  =====  ===================  ==========  ===================  ==========
-Clock  Func    Shift  Insertion at SS      Spread SS   Insertion at FF      Spread FF
-=====  ======  =====  ===================  ==========  ===================  ==========
-clk    1.0 ns  10 ns  207.6 to 266.2 ps    58.6 ps     122.9 to 157.1 ps    34.2 ps
-pclk   5.0 ns  10 ns  78.9 to 97.2 ps      18.3 ps     45.6 to 55.6 ps      10.0 ps
-=====  ======  =====  ===================  ==========  ===================  ==========
+=====  ================  =====  ===================  ==========  ===================  ==========
+Clock  Func              Shift  Insertion at SS      Spread SS   Insertion at FF      Spread FF
+=====  ================  =====  ===================  ==========  ===================  ==========
+clk    1.0 ns, 0.909 ns  10 ns  231.2 to 290.4 ps    59.2 ps     144.6 to 182.7 ps    38.1 ps
+pclk   5.0 ns            10 ns  63.3 to 82.9 ps      19.6 ps     39.0 to 50.1 ps      11.1 ps
+=====  ================  =====  ===================  ==========  ===================  ==========
 
-Without the derates the spread of clk is 35.0 ps at SS and 20.3 ps at FF, and
-that of pclk 9.5 ps and 5.0 ps. Sign-off of run 10 puts the mean arrival at
-the registers at 238.3 ps for clk and 87.5 ps for pclk at SS, and at 142.3 ps
-and 50.1 ps at FF. The delay grows with the transition at the pin, as the
-models' tables give. Against release 1.0 the clk tree is 11 to 13 ps later
-at SS and 7 to 10 ps later at FF, and the models carry that.
+Without the derates the spread of clk is 33.2 ps at SS and 21.8 ps at FF, and
+that of pclk 12.3 ps and 6.7 ps. Sign-off of run 12 puts the mean arrival at
+the registers at 265.0 ps for clk and 73.8 ps for pclk at SS, and at 167.2 ps
+and 44.3 ps at FF. The delay grows with the transition at the pin, as the
+models' tables give. Against release 1.1 the clk tree is about 24 ps later
+at SS and 22 to 26 ps later at FF, and the models carry that. The layout of
+release 1.2 is built for the 1.1 GHz grade, whose repair uses larger and
+faster cells, and the tree reaches more of them.
 
 The clock pins of the ten SRAMs are driven by the macro's own clock gates,
 one beside each SRAM, which pass an edge only after a cycle in which the
-SRAM is accessed. Their insertion delay in run 10 is 229.4 to 237.4 ps at
-SS and 131.9 to 140.6 ps at FF, within 8.8 ps of the register mean at both
-corners (block specification, section 14.6.1); in release 1.0 it was 215.5
-to 222.1 ps and 125.1 to 131.3 ps. They lie inside the macro and need
+SRAM is accessed. Their insertion delay in run 12 is 254.9 to 262.1 ps at
+SS and 154.2 to 160.1 ps at FF, 1.4 to 11.8 ps before the register mean
+(block specification, section 14.6.1); in release 1.1 it was 229.4 to
+237.4 ps and 131.9 to 140.6 ps. They lie inside the macro and need
 nothing from the top level.
 
 The models' arcs include this insertion delay. The top level's clock tree
 must reach the macro's clock pins earlier than its own registers by about
-these latencies. For the same reason most input hold arcs are positive, up
-to +149.8 ps at SS (rst_n, falling) in the flat timing of run 10's view
-check, and a tree that treats the clock pin as an ordinary sink would need
-hold buffers on every input.
+these latencies. For the same reason most input hold arcs are positive, up to +205.9 ps at SS (h_data[120], falling) in the flat timing of run 12's
+view check, and a tree that treats the clock pin as an ordinary sink would
+need hold buffers on every input.
 
-The macro was closed to the port budgets in the next table. Each delay is
-counted from the mean clock arrival at the macro's port registers, with a
-BUFx4 driving every input and 10 fF on every output. The uncertainty is
-30 ps for setup and 10 ps for hold.
+The macro was closed to the port budgets in the next table at both grades.
+Each delay is counted from the mean clock arrival at the macro's port
+registers, with a BUFx4 driving every input and 10 fF on every output. The
+uncertainty is 30 ps for setup and 10 ps for hold. The budgets are the same
+in absolute terms at 1.1 GHz, so the top level has 91 ps less for its own
+part of each core port path. At 1.1 GHz the worst input paths inside the
+macro keep +124.1 ps (h_valid), +118.0 ps (h_data), +137.6 ps (rx_valid),
++129.4 ps (rx_data) and +223.2 ps (rx_block) of setup slack at SS (``make
+port_paths``).
 
 ==============================================  =========  ===========  ============
 Ports                                           Clock      Input delay  Output delay
@@ -226,48 +243,52 @@ nets that continue them.
 4. Power
 ========
 
-The power and drop figures come from sign-off run 10 at the typical corner
+The power and drop figures come from sign-off run 12 at the typical corner
 (0.70 V, 25 C), with the activity of the testbench's sustained workload run
-(28.9 us of simulated time). The activity comes from a simulation without
-cell delays, so glitch power is left out. Each SRAM is counted at what its
-Liberty view gives for the workload plus the 3 mW of active power at which
-the specification's drop limit takes an SRAM. The power of one instance is
-given in the next table, with that of release 1.0 (run 8).
+at each grade's clock (28.9 us of simulated time at 1.0 GHz, 26.3 us at
+1.1 GHz). The activity comes from a simulation without cell delays, so
+glitch power is left out. Each SRAM is counted at what its Liberty view
+gives for the workload plus the 3 mW of active power at which the
+specification's drop limit takes an SRAM. The power of one instance is
+given in the next table, with that of release 1.1 (run 10).
 
-======================================  ===========  ===========
-Figure                                  Release 1.1  Release 1.0
-======================================  ===========  ===========
-Workload power                          41.80 mW     70.19 mW
-SRAMs, ten                              32.50 mW     58.28 mW
-of which the SRAM's Liberty view        2.50 mW      28.28 mW
-of which 3 mW added to each SRAM        30.00 mW     30.00 mW
-Standard cells                          9.29 mW      11.91 mW
-Two instances                           83.6 mW      140.4 mW
-======================================  ===========  ===========
+======================================  ===========  ===========  ===========
+Figure                                  1.1 GHz      1.0 GHz      Release 1.1
+======================================  ===========  ===========  ===========
+Workload power                          43.60 mW     42.53 mW     41.80 mW
+SRAMs, ten                              32.62 mW     32.51 mW     32.50 mW
+of which 3 mW added to each SRAM        30.00 mW     30.00 mW     30.00 mW
+Standard cells                          10.98 mW     10.02 mW     9.29 mW
+of which the clock network              1.64 mW      1.50 mW      1.47 mW
+of which the registers                  2.56 mW      2.34 mW      2.34 mW
+of which the logic                      6.77 mW      6.18 mW      5.48 mW
+Two instances                           87.2 mW      85.1 mW      83.6 mW
+======================================  ===========  ===========  ===========
 
-Of the standard cells, the clock network takes 1.47 mW, the registers
-2.34 mW and the logic 5.48 mW (2.45, 3.93 and 5.53 mW in release 1.0). The
-SRAM clocks are gated inside the macro, so an SRAM's clock pin draws power
-only in the cycles after it is accessed; the 3 mW added to each SRAM is now
-72% of the total.
+The goal of at most 50 mW holds at both grades. The layout of release 1.2 is
+closed at 0.909 ns with faster and larger cells and more SLVT (27.1% of
+cells against 10.1%), so its logic draws more than release 1.1's at the
+same clock, and its leakage is 1.48 mW against 1.38 mW. The SRAM clocks are
+gated inside the macro, so an SRAM's clock pin draws power only in the
+cycles after it is accessed.
 
-The drop analysis takes each instance's power from the same run, so each
-SRAM draws 3.14 to 3.33 mW in it (5.82 to 5.84 mW in release 1.0), and the
-macro is fed from its M9 pins alone with ideal supplies there. The drop inside the macro and the share left to
-the modem are given in the next table.
+The drop analysis takes each instance's power from the same run, and the
+macro is fed from its M9 pins alone with ideal supplies there. The drop
+inside the macro and the share left to the modem are given in the next
+table for each grade.
 
-================================  =================  =================
-Figure                            VDD                VSS
-================================  =================  =================
-Static drop inside the macro      0.88% (6.1 mV)     0.89% (6.3 mV)
-Worst point                       H buffer, bank 2   G buffer, bank 3
-Left for the modem's grid         2.12% (14.9 mV)    2.11% (14.7 mV)
-================================  =================  =================
+================================  =================  ================  ================  ================
+Figure                            VDD, 1.1 GHz       VSS, 1.1 GHz      VDD, 1.0 GHz      VSS, 1.0 GHz
+================================  =================  ================  ================  ================
+Static drop inside the macro      0.96% (6.7 mV)     0.90% (6.3 mV)    0.88% (6.1 mV)    0.89% (6.3 mV)
+Worst point                       leaf clock buffer  G buffer, bank 3  H buffer, bank 2  G buffer, bank 3
+Left for the modem's grid         2.04% (14.3 mV)    2.10% (14.7 mV)   2.12% (14.9 mV)   2.11% (14.7 mV)
+================================  =================  ================  ================  ================
 
 The limit of 3% on each rail is divided between the levels, because their
 drops add. The modem's grid must deliver the supply to the macro's M9 pins
-within the rest, which is 3% less the macro's own drop: 2.12% of VDD and
-2.11% of VSS (1.39% and 1.44% with release 1.0). The power and the drop rest on the SRAM model and are
+within the rest, which is 3% less the macro's own drop: at 1.1 GHz 2.04% of
+VDD and 2.10% of VSS. The power and the drop rest on the SRAM model and are
 estimates (section 9).
 
 5. Ordering contract
@@ -298,7 +319,11 @@ it is in reset.
 
 After ``rst_n`` the core holds no configuration. The APB side sends it again,
 and ``h_ready`` and ``rx_ready`` can rise within 64 core cycles of the first
-edge that samples ``rst_n`` high. The APB registers keep their values.
+edge that samples ``rst_n`` high, at either grade (the testbench's
+``core_reset`` run checks this bound at 1.0 and at 0.909 ns). The handshake
+runs on ``pclk``, so the configuration itself arrives within 25 ns, which is
+25 core cycles at 1.0 GHz and 28 at 1.1 GHz. The APB registers keep their
+values.
 
 ``presetn`` alone resets CONTROL and MODULATION, and the APB side then sends
 this reset configuration to the core. The core keeps its per-block state and
@@ -326,35 +351,35 @@ at every flip-flop of a chain. Repair also left inverters on the scan path
 of every chain, some of them shared with the logic. A bit that enters at
 ``scan_in[i]`` is inverted once at each flip-flop and once at each inverter,
 and a chain inverts from pin to pin when that count is odd. The scan check
-traced the chains in the routed netlist of run 10 and shifted a pattern
-through every chain at 10 ns. The chains of run 10 are given in the next
+traced the chains in the routed netlist of run 12 and shifted a pattern
+through every chain at 10 ns. The chains of run 12 are given in the next
 table, with the inverters on each scan path outside the flip-flops.
 
 =====  =====  ==========  =========  =================
 Chain  Clock  Flip-flops  Inverters  scan_out inverted
 =====  =====  ==========  =========  =================
 0      clk    483         0          yes
-1      clk    482         0          no
-2      clk    483         0          yes
-3      clk    483         26         yes
-4      clk    482         0          no
-5      clk    482         14         no
-6      clk    483         6          yes
-7      clk    482         10         no
-8      clk    483         36         yes
-9      clk    482         35         yes
-10     clk    483         6          yes
-11     clk    483         0          yes
-12     clk    482         4          no
-13     clk    482         6          no
-14     clk    483         2          yes
+1      clk    482         4          no
+2      clk    483         4          yes
+3      clk    483         18         yes
+4      clk    482         10         no
+5      clk    482         4          no
+6      clk    483         4          yes
+7      clk    482         22         no
+8      clk    483         48         yes
+9      clk    482         37         yes
+10     clk    483         14         yes
+11     clk    483         2          yes
+12     clk    482         22         no
+13     clk    482         10         no
+14     clk    483         4          yes
 15     pclk   141         2          yes
 =====  =====  ==========  =========  =================
 
 A rebuild of the layout can change the inverters, so the test patterns take
 the inversion of each stage from the routed netlist that is handed over.
-Against release 1.0 the inverters changed on every chain but 14 and 15,
-and chains 6 and 9 now invert from pin to pin where they did not.
+Against release 1.1 the inverters changed on every chain but 0 and 15, and
+each chain inverts from pin to pin as it did.
 
 ``scan_en`` is 1 in the shift mode and must be 0 in the functional mode,
 whose constraints hold it at 0. It also opens every clock gate, the SRAMs'
@@ -362,32 +387,31 @@ included, so that shift runs the SRAM clocks as release 1.0 did. In the
 shift mode it is timed as an input of ``clk`` with the port budget of 3 ns
 at 10 ns, to the 7,379 scan enables and the 108 clock gate test enables
 (7,487 endpoints). ``make scan_enable`` gives the slack of these paths and
-the transitions on the routed database of run 10 with sign-off's parasitics
+the transitions on the routed database of run 12 with sign-off's parasitics
 and the shift constraints, each corner in a session of its own, in the next
-table.
+table. The shift mode is the same at both grades but for the crossing
+bound, which no ``scan_en`` path meets.
 
 ===========================================  =============  =============
 Figure                                       SS             FF
 ===========================================  =============  =============
-Worst setup slack                            +6,571 ps      +6,721 ps
-Worst hold slack                             +63.6 ps       +40.7 ps
-Worst transition at a scan enable            129.8 ps       70.6 ps
-Worst transition at a clock gate enable      113.2 ps       72.3 ps
+Worst setup slack                            +6,596 ps      +6,725 ps
+Worst hold slack                             +51.0 ps       +32.3 ps
+Worst transition at a scan enable            104.2 ps       62.4 ps
+Worst transition at a clock gate enable      114.7 ps       76.7 ps
 ===========================================  =============  =============
 
-On the release 1.0 database the same report gives +6,557 and +6,736 ps of
-setup, +66.6 and +37.8 ps of hold, and transitions of 149.6 and 83.7 ps at
-a scan enable and 127.8 and 76.0 ps at a clock gate enable. The release 1.0
-notes gave sign-off's own timing of run 6 (+6,539, +6,711, +60.2 and
-+39.8 ps), which this report does not reproduce to the picosecond.
+On the release 1.1 database (run 10) the same report gives +6,571 and
++6,721 ps of setup, +63.6 and +40.7 ps of hold, and transitions of 129.8 and
+70.6 ps at a scan enable and 113.2 and 72.3 ps at a clock gate enable.
 
-The worst setup path ends at the test enable of a clock gate of the H
-port's entry registers at both corners, and the worst hold path at a scan
-enable of the filter engine. The transitions stay under the library limit
-of 320 ps. The top level can therefore drive ``scan_en`` up to about 6.5 ns
-later than its 3 ns budget at SS, and change it as early as the clock
-arrival at the macro's registers (a minimum input delay of 0) with 40.7 ps
-of hold slack left at FF.
+The worst setup path ends at the test enable of the sequencer's state gate
+at SS and of an H SRAM's clock gate at FF, and the worst hold path at a
+register of the H buffer at SS and of the filter engine at FF. The
+transitions stay under the library limit of 320 ps. The top level can
+therefore drive ``scan_en`` up to about 6.5 ns later than its 3 ns budget at
+SS, and change it as early as the clock arrival at the macro's registers (a
+minimum input delay of 0) with 32.3 ps of hold slack left at FF.
 
 8. Latency and throughput
 =========================
@@ -405,9 +429,11 @@ Offset   Register         Value  Meaning
 0x03C    LANES            3      complex lanes of the filter engine
 =======  ===============  =====  ======================================================
 
-In the testbench's workload run of sign-off run 10, with H offered every cycle,
-the 273 estimates of a slot take 18,630 cycles (18.6 us) from the first column
-accepted to the last row written. The vector link takes one vector every 8
+In the testbench's workload run of sign-off run 12, with H offered every cycle,
+the 273 estimates of a slot take 18,630 cycles from the first column
+accepted to the last row written, at both grades: 18.6 us at 1.0 GHz and
+16.9 us at 1.1 GHz. The vector rate is 125 M vectors a second at 1.0 GHz and
+137.5 M at 1.1 GHz. The vector link takes one vector every 8
 cycles, and each output is offered 13 cycles after its vector is accepted when
 the output link is free. While a vector waits for a pending estimate,
 ``rx_ready`` is 0, which holds back the vectors of every block behind it.

@@ -26,7 +26,7 @@ at the rising edge of its clock.
 =============  ====  =====  =====  ==============================================
 Port           Dir   Width  Clock  Function
 =============  ====  =====  =====  ==============================================
-clk            in    1             core clock, 1.0 GHz
+clk            in    1             core clock, 1.0 or 1.1 GHz by grade
 rst_n          in    1      clk    core reset, synchronous, active low
 h_valid        in    1      clk    H column offered
 h_ready        out   1      clk    H column accepted when h_valid is 1
