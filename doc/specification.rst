@@ -1249,26 +1249,26 @@ add, the modem is left 2.04% on VDD and 2.10% on VSS at the 1.1 GHz grade
 
 The power and the drop rest on one basis: the typical corner, the activity
 of the testbench's workload run at the grade's clock and the typical-only
-SRAM model. The power check of run 12 gives 43.60 mW at 1.1 GHz and
-42.53 mW at 1.0 GHz, against the goal of at most 50 mW at either grade, and
-the ten SRAMs take 32.62 and 32.51 mW of it. The standard cells take
-10.98 mW at 1.1 GHz (clock network 1.64, registers 2.56 and logic 6.77 mW)
-and 10.02 mW at 1.0 GHz (1.50, 2.34 and 6.18 mW), of which 1.48 mW is
-leakage. The figures of the rest of this paragraph are those of run 10
-(release 1.1 at 1.0 GHz, 41.80 mW), in which the ten SRAMs take 32.50 mW. That share is the power
-that the SRAM's Liberty view gives for the workload, 0.32 to 0.33 mW for a
-G SRAM and 0.14 to 0.18 mW for an H SRAM (2.50 mW for the ten, of which
-1.29 mW is leakage), plus the 3 mW of the limit, which sign-off adds to every
-SRAM instance (30 mW for the ten). The standard cells take 9.29 mW: the
-clock network 1.47 mW, the registers 2.34 mW and the logic 5.48 mW. In run 6
-the SRAMs' Liberty power was 2.82 to 2.84 mW each (28.28 mW), because their
-clock pins toggled in every cycle (section 12), and the total 70.19 mW. The
-drop analysis takes each instance's power from that same power run, so it
-loads each SRAM with 3.14 to 3.33 mW, the Liberty figure and the 3 mW
-together (5.82 to 5.84 mW in run 6), and not with the 3 mW alone. The worst
-point of each rail lies at an SRAM. The drop with each SRAM at 3 mW alone was
-not analyzed. Both figures are estimates, because the SRAM model has a
-typical view only.
+SRAM model. The power check of run 12 gives 43.60 mW at 1.1 GHz and 42.53 mW
+at 1.0 GHz, against the goal of at most 50 mW at either grade, and the ten
+SRAMs take 32.62 and 32.51 mW of it. The standard cells take 10.98 mW at
+1.1 GHz (clock network 1.64, registers 2.56 and logic 6.77 mW) and 10.02 mW
+at 1.0 GHz (1.50, 2.34 and 6.18 mW), of which 1.48 mW is leakage. The
+figures of the rest of this paragraph are those of run 10 (release 1.1 at
+1.0 GHz, 41.80 mW), in which the ten SRAMs take 32.50 mW. That share is the
+power that the SRAM's Liberty view gives for the workload, 0.32 to 0.33 mW
+for a G SRAM and 0.14 to 0.18 mW for an H SRAM (2.50 mW for the ten, of
+which 1.29 mW is leakage), plus the 3 mW of the limit, which sign-off adds
+to every SRAM instance (30 mW for the ten). The standard cells take 9.29 mW:
+the clock network 1.47 mW, the registers 2.34 mW and the logic 5.48 mW. In
+run 6 the SRAMs' Liberty power was 2.82 to 2.84 mW each (28.28 mW), because
+their clock pins toggled in every cycle (section 12), and the total
+70.19 mW. The drop analysis takes each instance's power from that same power
+run, so it loads each SRAM with 3.14 to 3.33 mW, the Liberty figure and the
+3 mW together (5.82 to 5.84 mW in run 6), and not with the 3 mW alone. The
+worst point of each rail lies at an SRAM. The drop with each SRAM at 3 mW
+alone was not analyzed. Both figures are estimates, because the SRAM model
+has a typical view only.
 
 14.5 Scan
 ---------
