@@ -37,6 +37,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 12e  12d, placement price default    ECO        +36.8   0        +5.1  0         0    7,720  n/a     51,847
 12f  12b and 12d, lane regions       tree       +19.8   0        n/a   n/a       n/a  7,905  n/a     54,478
 12   12b and 12d, both grades        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
+13   release 1.2, fresh clone        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -45,6 +46,8 @@ synthesized netlist at 0.909 ns and recorded in run 12's record; their WNS
 at the tree stage is the flow's worst slack of clk, and 12f's WNS is that of
 its worst register stage. Run 12 is signed off at both grades on one
 layout, and its WNS is that of the 1.1 GHz grade (+142.1 ps at 1.0 GHz).
+Run 13 rebuilt run 12 byte for byte from a fresh clone and passed the
+release bars in both configurations.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

@@ -16,12 +16,16 @@ cells and ten 256x128 SRAMs, and is configured over APB. The hand-off views
 
 Release 1.2 adds the 1.1 GHz grade: the same function, cycle counts,
 outline, pins and power goal, with `clk` signed off at 0.909 ns, while the
-same layout stays signed off at 1.0 ns. The layout of run 12 passed every
-check of the sign-off command in both configurations
+same layout stays signed off at 1.0 ns. It is the commit that adds the
+record of run 13 (`runs/r13_release.rst`), and its figures come from run
+13, made from a fresh clone of commit d85ce45 with an empty build folder:
+`make signoff` gave SIGNOFF PASS in both configurations
 (`signoff/fuzhou_mmse.toml` at 1.0 GHz, `signoff/fuzhou_mmse_g1100.toml` at
-1.1 GHz), the faults check on a second run after its placed floorplan
-bound was corrected (run 12 record). Release 1.2 is made by a release run
-from a fresh clone, which is not yet recorded here, so release 1.2 is open.
+1.1 GHz) with every own check passing, `signoff run ... --release` gave
+SIGNOFF PASS in both with nothing open, and `make views` found the views
+up to date. Run 13 rebuilt the routed database of run 12 byte for byte, so
+the figures of run 12 in the documents are those of the release. Later
+commits up to the release commit change the README and run records only.
 
 Release 1.1 is commit e3980a6, with its figures from runs 10 and 11 (run 11
 from a fresh clone of commit 4f7b2b5). It gates the clocks of the ten SRAMs
@@ -39,9 +43,10 @@ views serve each grade.
 
 ## Targets and results
 
-The table compares the targets of the requirements with the figures of run
-12, made with the RTL, flow and constraints of commit 4ed37c9 (the checks of
-85f75c7), at both grades, and gives release 1.1 (run 10) beside them. Slacks
+The table compares the targets of the requirements with the figures of
+release 1.2 at both grades (run 12 in `runs/`, rebuilt by the release run
+13), made with the RTL, flow and constraints of commit 4ed37c9 (the checks
+of 85f75c7), and gives release 1.1 (run 10) beside them. Slacks
 and power are sign-off's; figures that rest on the typical-only SRAM model
 are estimates.
 
@@ -73,12 +78,13 @@ hold buffers on the SRAM write data, are in run 12's record.
 
 ## Status
 
-Closed in run 12: in each configuration every check of the sign-off
-command passed (timing in both modes at SS, TT and FF, clocks, electrical
-rules, routing, placement, grid, power, static drop, DRC, LVS, equivalence,
-gate simulation, bench, coverage, mutants, crossings, the rebuilt views and
-the goals), and the planted faults of the own checks passed 9 of 9 in a
-second run of that check alone. The project's own checks pass on the same
+Closed: the release run of the complete sign-off command gave SIGNOFF PASS
+in each configuration with 31 checks passed (the lock, timing in both modes
+at SS, TT and FF, clocks, electrical rules, routing, placement, grid, power,
+static drop, DRC, LVS, equivalence, gate simulation, bench, coverage,
+mutants, crossings, the rebuilt views, the goals, the planted faults of the
+own checks and the recorded figures) and 3 not applicable, and passed again
+under the release bars (run 13). The project's own checks pass on the same
 routed database: stage slack and clock insertion (`doc/stage_slack.rst`),
 floorplan and scan targets, the scan shift through all 16 chains, the
 four-state reset simulation on the RTL and the routed netlist, the
@@ -89,7 +95,6 @@ paths and input port paths have reports of their own (`make ram_gates`,
 `make hold_buffers`, `make clock_insertion`, `make scan_enable`, `make
 port_paths`).
 
-Open: release 1.2 itself, which needs the release run from a fresh clone.
 `signoff/pending` is empty. Known limits, with their reasons in the run
 records: on the netlist synthesized for 0.909 ns nine datapath stages lie
 outside their windows, up to 83.6 ps above (E5), which the block
