@@ -33,7 +33,7 @@ $(shell mkdir -p $(BUILD) && \
 .PHONY: all ci pins synth floorplan pdn scan_swap place scan_stitch place_repair \
         cts route eco gds picture signoff \
         equivalence early check_floorplan check_stages check_stages_synth check_stages_cts check_stages_routed stage_report \
-        check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable port_paths function clean
+        check_floorplan_routed hold_buffers ram_gates clock_insertion scan_enable port_paths sram_write_hold cell_count function clean
 .DELETE_ON_ERROR:
 
 all: place_repair
@@ -244,6 +244,11 @@ check_stages_routed: $(FINAL).odb
 	$(call layout,scripts/check_stages.tcl,$(BUILD)/logs/check_stages_routed.log)
 	@grep "^stage\|^clock" $(BUILD)/logs/check_stages_routed.log
 
+# Placed cells and their area, of the routed design or of CHECK_DESIGN
+cell_count: $(FINAL).odb
+	$(call layout,scripts/cell_count.tcl,$(BUILD)/logs/cell_count.log)
+	@grep "^cells:" $(BUILD)/logs/cell_count.log
+
 # Hold buffers of the routed design by what they drive
 hold_buffers: $(FINAL).odb
 	$(call layout,scripts/hold_buffers.tcl,$(BUILD)/logs/hold_buffers.log)
@@ -262,6 +267,21 @@ scan_enable: $(FINAL).odb
 	CORNER=ss $(if $(SPEF_SS),SPEF=$(SPEF_SS)) $(call layout,scripts/scan_enable.tcl,$(BUILD)/logs/scan_enable_ss.log)
 	CORNER=ff $(if $(SPEF_FF),SPEF=$(SPEF_FF)) $(call layout,scripts/scan_enable.tcl,$(BUILD)/logs/scan_enable_ff.log)
 	@grep -h "^scan_en:" $(BUILD)/logs/scan_enable_ss.log $(BUILD)/logs/scan_enable_ff.log
+
+# Hold into SRAM write data at FF: the tree stage and the routed stage with
+# the placement estimate, the routed and final stages extracted
+# $(call write_hold,stage,parasitics)
+define write_hold
+	CHECK_DESIGN=$(1) PARASITICS=$(2) CORNER=ff \
+	  $(call layout,scripts/sram_write_hold.tcl,$(BUILD)/logs/write_hold_$(1)_$(2).log)
+
+endef
+
+WRITE_HOLD_RUNS := cts_estimate route_estimate route_extracted final_extracted
+
+sram_write_hold: $(FINAL).odb
+	$(foreach run,$(WRITE_HOLD_RUNS),$(call write_hold,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run)))))
+	@grep -h "^write_hold:" $(foreach run,$(WRITE_HOLD_RUNS),$(BUILD)/logs/write_hold_$(run).log)
 
 # Enable slack, delay and clock arrival of each SRAM clock gate, routed
 ram_gates: $(FINAL).odb
