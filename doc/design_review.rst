@@ -213,7 +213,8 @@ runs are named by their ``+test`` argument.
        ``clk`` at 0.909 ns, so its bench, workload, power and drop run at
        1.1 GHz.
      - power check of the grade configuration, runs 12 and 13, with its
-       workload time 0.909 times that of the base grade (run 12 record)
+       workload time 0.9114 of that of the base grade and its core clock
+       part 0.909 of it (run 12 record, section 4)
    * - S3
      - Release 1.2: the apply front end (A1 to A3) and the G buffer's ``ce``
        check keep 6 to 19 ps at 0.909 ns and have no lever.
@@ -222,7 +223,7 @@ runs are named by their ``+test`` argument.
        30 ps or more at 0.909 ns after routing, and reported after each
        lever of the closure.
      - stage slack report and SRAM clock gate report of run 12, lever tables
-       in the run 12 record
+       in the run 12 record (section 3)
    * - S4
      - Release 1.2: the RTL move named for E2 does not touch E2's worst path,
        the decode of ``issue_control`` into the B select.
@@ -245,7 +246,7 @@ runs are named by their ``+test`` argument.
      - The port paths are in the budget of the speed grade and reported in
        the run record.
      - sign-off of the grade configuration, runs 12 and 13, and the port
-       path table of the run 12 record
+       path table of the run 12 record (section 4)
    * - S7
      - Release 1.2: the configuration's arrival after a core reset is stated
        in core cycles, but the handshake runs on ``pclk``.

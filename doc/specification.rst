@@ -1396,13 +1396,15 @@ against 236.3 and 140.7 ps in run 10, as the whole tree is later
 Hold at the SRAM inputs rests on the tree and on the way hold is repaired.
 Run 10 carried 90 hold buffers on SRAM write data, against 51 in runs 6 and
 8, and the rise was traced on rebuilds of both releases (run 12 record,
-section 2). The tree placed the H port's entry registers a few ps earlier
-and the H2 and H3 SRAM pins 8 ps later against the register mean, both
-inside its skew limit. The placement estimate of the clock tree stage gives
-the long write data wires 26 to 54 ps more delay than extraction, so these
-paths only fail hold on the extracted wires, and the ECO stage repairs them
-one SRAM load at a time, which speeds the other loads of the bit and
-carries the repair down the bit. With the tree of run 12 the clock tree
+section 2). The tree of run 10 clocked the H port's entry registers 3.6 ps
+earlier and the H2 and H3 SRAM pins 8.1 and 8.4 ps later against the
+register mean, all inside its skew limit. The placement estimate of the
+clock tree stage gives the worst write data path of each SRAM 9.1 to
+50.8 ps more delay than extraction, so these paths only fail hold on the
+extracted wires. The ECO stage of run 10 then put 72 buffers on write data,
+against 63 pins under its margin, and reached H2 to H4 with 20 of them where
+3 pins had been under it, because each buffer in front of one SRAM pin
+speeds the other loads of the bit. With the tree of run 12 the clock tree
 stage put 16 hold buffers on SRAM write data and the ECO stage 3, 19 in
 all.
 

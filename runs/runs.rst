@@ -34,7 +34,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 12b  12a, tree of SLVT buffers       tree       -48.5   -4,280   n/a   n/a       n/a  7,685  n/a     51,807
 12c  12a, skew limit 10 ps           tree       -52.6   -3,823   n/a   n/a       n/a  7,714  n/a     51,961
 12d  12a, repair price 10%           ECO        +49.5   0        +5.1  0         0    7,765  n/a     52,060
-12e  12d, placement price default    ECO        +36.8   0        +5.1  0         0    7,720  n/a     51,847
+12e  12b and 12d, default placement  ECO        +36.8   0        +5.1  0         0    7,720  n/a     51,847
 12f  12b and 12d, lane regions       tree       +19.8   0        n/a   n/a       n/a  7,905  n/a     54,478
 12   12b and 12d, both grades        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
 13   release 1.2, fresh clone        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
@@ -42,7 +42,8 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 
 Each run has a record of its own in this folder, titled by its number.
 Runs 12a to 12f are the trials of the 1.1 GHz grade, each on the same
-synthesized netlist at 0.909 ns and recorded in run 12's record; their WNS
+synthesized netlist at 0.909 ns and recorded in run 12's record, whose
+figures come from rebuilds of each trial made after the release; their WNS
 at the tree stage is the flow's worst slack of clk, and 12f's WNS is that of
 its worst register stage. Run 12 is signed off at both grades on one
 layout, and its WNS is that of the 1.1 GHz grade (+142.1 ps at 1.0 GHz).
