@@ -26,6 +26,9 @@ SIGNOFF PASS in both with nothing open, and `make views` found the views
 up to date. Run 13 rebuilt the routed database of run 12 byte for byte, so
 the figures of run 12 in the documents are those of the release. Later
 commits up to the release commit change the README and run records only.
+The run 12 record (`runs/r12_speed_grade.rst`) was written after the
+release commit, in commit 3da7880, from rebuilds of each trial; it changes
+no figure of the release.
 
 Release 1.1 is commit e3980a6, with its figures from runs 10 and 11 (run 11
 from a fresh clone of commit 4f7b2b5). It gates the clocks of the ten SRAMs
@@ -74,7 +77,8 @@ are estimates.
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | same RTL | same | met |
 
 What each lever of the closure at 0.909 ns gained, and the trace of the
-hold buffers on the SRAM write data, are in run 12's record.
+hold buffers on the SRAM write data, are in run 12's record (sections 3
+and 2).
 
 ## Status
 
