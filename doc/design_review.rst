@@ -17,8 +17,11 @@ three cases on sequencing and resets. The change of release 1.1, the clock
 gates of the SRAMs, was reviewed in the same way, and its findings are P1 to
 P3. The change of release 1.2, the speed grade at 1.1 GHz on the same
 layout, was reviewed against the implemented design of release 1.1, and its
-findings are S1 to S7. Every finding is kept here with its fix and the test or run that covers
-it.
+findings are S1 to S7. The change of release 1.3, a count of clipped filter
+estimates made as an ECO on the routed database of release 1.2, was reviewed
+against the released design of release 1.2 before any flow run, and its
+findings are F1 to F8. Every finding is kept here with its fix and the test
+or run that covers it.
 
 The following budgets were recomputed and found to close: 136 complex
 multiply-accumulates and 8 reciprocals per filter (68 lane cycles with two
@@ -255,3 +258,99 @@ runs are named by their ``+test`` argument.
        (block specification, section 13.5).
      - the locked bench at 0.909 ns in the grade configuration (run
        ``core_reset``), runs 12 and 13
+   * - F1
+     - Release 1.3: the stage check reads its table from section 11 of the
+       block specification, sign-off writes the stage slack report, and the
+       committed views are compared with a rebuild of the base database. If
+       the table names the lanes' clip registers, the check finds nothing on
+       the rebuilt database of release 1.2 and fails there. If it does not,
+       the stage that changed is never timed on the ECO. One report and one
+       set of views can match only one of the two databases.
+     - serious
+     - The ECO has its own stage table (Register stages of release 1.3), its
+       own stage slack report and its own views with their own rebuild
+       check. Every file that a check of release 1.2 reads or writes stays
+       as it is.
+     - sign-off of all four configurations in one ``make signoff``, with the
+       ECO's own stage table, stage slack report and views
+   * - F2
+     - Release 1.3: the update of the routed database places, repairs and
+       globally routes the new cells but builds no tree. New scan enables
+       would hang on the ``scan_en`` port net (about 65 loads, where the
+       routed floorplan check allows one buffer). A lane clip register on
+       the root of ``clk`` (15 to 70 ps against 245 ps at the capture of E5)
+       would take E5 from +102.4 ps to about -80 to -150 ps at 0.909 ns, and
+       a root-clocked register into the status message needs about 150 ps of
+       hold delay at FF.
+     - serious
+     - After the update the ECO script connects every new clock pin to a
+       leaf net of its clock group and every new scan or test enable to a
+       leaf of the ``scan_en`` tree. Before detailed routing it checks the
+       skew of the new sinks and the loads of the port net.
+     - the ECO stage's check of the new sinks' skew and of the ``scan_en``
+       port net's loads before detailed routing, the clock insertion report
+       and the routed floorplan check on the ECO database
+   * - F3
+     - Release 1.3: the phase-to-context map moves at the end of slot 67,
+       while eight operations issued in phase 0 are written after it
+       (u2.0.1, u2.0.3 and u2.1.1 at cycle 68, u2.1.2 and u2.1.3 at 69, v3.2
+       at 72, v3.0 and v3.1 at 73). With block X in context A and block Y
+       taken into context B at cycle 68, a clip of X's v3.2 alone, mapped
+       through the phase, is charged to Y. A read of COUNT_FILTER_SAT after
+       X's written event then shows 0 where the model shows 1.
+     - serious
+     - Each lane flag is tagged with the context of its result, which the
+       lane already carries to its write (block specification, section 9.6).
+     - bench case with a clip only in a late phase-0 operation (v3.2 of
+       block X) while the next block takes the other context, against the
+       model
+   * - F4
+     - Release 1.3: F_2[3], the last operation of a block, is written at the
+       end of cycle 128, and its flag reaches the context at the end of 129,
+       when row 2 is loaded for write-back. A flag copied at that load is one
+       cycle early and misses a clip of F_2[3] alone, stalled or not.
+     - serious
+     - The written event takes the context's flag at the last row's write
+       handshake, together with the lanes' flags of that cycle for the same
+       context.
+     - bench case whose only clipped value is F_2[3], with and without a
+       stall of the G buffer, against the model
+   * - F5
+     - Release 1.3: the ECO's synthesis can follow the base synthesis only
+       through a file of choices that the base run writes, and the synthesis
+       script of release 1.2 writes none. The changed modules, the lanes'
+       multipliers among them, would be built anew, thousands of cells would
+       change against the 150 to 300 expected, and the equivalence checks
+       would compare differently built multipliers.
+     - serious
+     - The ECO's synthesis script repeats the base synthesis with the
+       choices written, checks that its netlist equals the base netlist, and
+       only then synthesizes the patched copy from those choices.
+     - the ECO synthesis script's check that the repeated base synthesis
+       equals the base netlist, and the cell figures of the frozen check in
+       the ECO's sign-off
+   * - F6
+     - Release 1.3: the frozen design must stay as it is, but the lock holds
+       the model and testbench of release 1.2 and not its RTL.
+     - minor
+     - The RTL of release 1.2 is added to the lock.
+     - the lock check
+   * - F7
+     - Release 1.3: the sign-off design description already lists twelve
+       bench runs, the most that sign-off takes, and 65,535 clipped
+       estimates take about 4.5 million cycles, so no bench run can bring
+       COUNT_FILTER_SAT to 0xFFFF.
+     - minor
+     - The new cases join existing runs, and the saturation at 0xFFFF is
+       shown where the counter logic can be driven there in a short run.
+     - new cases inside the existing twelve bench runs, and a short separate
+       run that drives the counter to 0xFFFF
+   * - F8
+     - Release 1.3: the divisor and gain operations saturate Q to 16 bits but
+       store only I, so a Q clip there changes nothing stored and must not
+       count.
+     - minor
+     - Only the I part of those operations counts (block specification,
+       section 9.1).
+     - the bench against the model on the workload and on the channel set
+       of the accuracy test

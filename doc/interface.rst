@@ -49,7 +49,7 @@ prdata         out   32     pclk   APB read data
 pready         out   1      pclk   APB ready
 pslverr        out   1      pclk   APB error
 scan_en        in    1             scan shift enable, 0 in the functional mode;
-                                    opens all 108 clock gates, the ten of the
+                                    opens all 109 clock gates, the ten of the
                                     SRAMs included
 scan_in        in    16            scan chain inputs
 scan_out       out   16            scan chain outputs
@@ -203,6 +203,11 @@ gives each case, its outcome and the sticky bit and counter that record it.
      - saturated reciprocal, section 5 of the block specification
      - recip_sat
      - RECIP_SAT
+   * - a stored value of an estimate's filter computation clipped by
+       saturation (block specification, section 4)
+     - filter written as computed, counted when its last row is written
+     - filter_sat
+     - FILTER_SAT
 
 Columns being discarded after a third pending estimate are the three words
 that follow its first column, as long as they carry its block index; a word
@@ -260,18 +265,20 @@ ignored. The register map is given below.
 =======  ==================  ====  ===========  ===============================================
 Offset   Name                Type  Reset        Fields
 =======  ==================  ====  ===========  ===============================================
-0x000    ID                  RO    0x464D0001   identifier
+0x000    ID                  RO    0x464D0002   identifier
 0x004    CONTROL             RW    0x00000002   [0] enable, [1] unbias
 0x008    MODULATION          RW    0x00000000   [1:0] code: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
 0x00C    STATUS              RO    0x00000000   [0] core_ready, [1] busy
 0x010    ERRORS              RO    0x00000000   [0] h_index, [1] disagree, [2] third_pending,
-                                                [3] rx_index, [4] no_filter, [5] recip_sat
+                                                [3] rx_index, [4] no_filter, [5] recip_sat,
+                                                [6] filter_sat
 0x014    CLEAR               WO                 [0] 1 clears ERRORS and the counters
 0x018    COUNT_FILTERS       RO    0            [15:0] estimates written
 0x01C    COUNT_VECTORS       RO    0            [15:0] output words given
 0x020    COUNT_ZERO          RO    0            [15:0] all-zero outputs of section 5
 0x024    COUNT_DROPPED       RO    0            [15:0] estimates dropped
 0x028    COUNT_RECIP_SAT     RO    0            [15:0] saturated reciprocals of non-zero rows
+0x02C    COUNT_FILTER_SAT    RO    0            [15:0] clipped estimates written
 0x030    FILTER_LATENCY      RO    constant     [15:0] cycles, engine take to last row written
 0x034    APPLY_LATENCY       RO    constant     [15:0] cycles, vector accepted to output offered
 0x038    ENGINE_INTERVAL     RO    constant     [15:0] cycles between filter starts
@@ -281,6 +288,17 @@ Offset   Name                Type  Reset        Fields
 Bits not listed read 0 and are ignored on writes. Writes to ID, STATUS,
 ERRORS, the counters and the constants give ``pslverr``; a read of CLEAR
 reads 0. The counters saturate at 0xFFFF.
+
+COUNT_FILTER_SAT and ERRORS[6] record the same event, the last row written
+of an estimate in which saturation changed a stored value of the filter
+computation (block specification, sections 4 and 9.1). Like the other
+counters and ERRORS bits, both are cleared by CLEAR and by a core reset, and
+the core keeps them through an APB reset (section 6.2).
+
+ID tells the revisions apart. Release 1.3 reads 0x464D0002. Releases 1.0 to
+1.2 read 0x464D0001, have no COUNT_FILTER_SAT (an access to 0x02C gives
+``pslverr``) and read ERRORS[6] as 0. The two revisions behave alike in
+every other respect.
 
 CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
 of the access. STATUS, ERRORS and the counters are a snapshot of the core that

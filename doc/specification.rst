@@ -31,6 +31,12 @@ layers with zero columns and a unit noise term (``0x1000``). The padded rows
 of the filter are then exactly zero, and so are the I and Q parts of the
 padded symbols. Their hard-decision bits are those of a zero symbol.
 
+Release 1.3 counts the estimates whose filter computation had a stored value
+changed by saturation (section 8.4), so that software can see the weakness
+of the 16-bit formats that section 15.3 describes. It is made as an ECO on
+the routed layout of release 1.2 and changes no cycle count, word format,
+G buffer content or port.
+
 The block holds about 50,000 placed standard cells and ten ``fakeram_256x128``
 SRAMs: five for the H buffer and five for the G buffer. Ports and registers
 are specified in the interface specification, which is the reference for
@@ -78,7 +84,8 @@ only where it is stored, by rnd and then sat:
   truncates the magnitude, so ties round away from zero:
   rnd(x, s) = (x + 2^(s-1)) >> s for x >= 0, and -((-x + 2^(s-1)) >> s) for
   x < 0. rnd(x, 0) = x, and rnd(x, s) for s < 0 is x << -s.
-- sat_n(x) limits x to [-2^(n-1), 2^(n-1) - 1].
+- sat_n(x) limits x to [-2^(n-1), 2^(n-1) - 1]. The value is clipped when
+  sat_n changes it, that is when rnd gives a value outside that range.
 
 Complex products are (a_I b_I - a_Q b_Q) and (a_I b_Q + a_Q b_I), and each
 part of a complex result is rounded and saturated on its own. conj(z) negates
@@ -122,6 +129,13 @@ the estimate is 1:
 - F_i[m] = sat16(rnd(G_i[m] * r_i, 15 + e_i))
 
 When that bit is 0, F_i = G_i and no gain is computed.
+
+An estimate is clipped when sat changed the value of any line above (v_j,
+c[m], a, G_k[m], an updated G_j[m], gain_i or F_i[m]). Lines that are not
+computed, such as the gains with the unbias bit at 0, do not count. The lines of a padded layer store zero, the divisor 1.0 or a row
+unchanged, so a padded layer never clips, while the other layers of the same
+estimate still can. The model flags every estimate by this rule, and a
+flagged estimate is counted when its last row is written (section 8.4).
 
 In exact arithmetic the recursion gives G = (H^H H + D)^-1 H^H with
 D = diag(d), and gain_i is the diagonal of G H, which lies in [0, 1).
@@ -333,9 +347,11 @@ written           engine and G buffer         the cycle of the last row's write 
 
 The first-column event raises pending unless pending is already 2, in which
 case the estimate is a third pending one and the state does not change. A
-written event lowers pending, sets written and stores the modulation. A drop
-lowers pending and clears written. All events of one cycle are applied
-together to the state that held during that cycle. When a drop and a written
+written event lowers pending, sets written and stores the modulation. It
+also carries the clip flag of its estimate (section 9.6), which section 8.4
+counts and the per-block state does not keep. A drop lowers pending and
+clears written. All events of one cycle are applied together to the state
+that held during that cycle. When a drop and a written
 event of the same block meet, written ends cleared, because the dropped
 estimate is always the younger one.
 
@@ -347,6 +363,13 @@ or ERRORS bit shows an event two edges after the cycle of the event. A clear
 takes the same path, and events in the cycle of the clear count after it.
 DROPPED can rise by two in one edge, when a drop and a third pending first
 column meet.
+
+A written event whose clip flag is 1 raises COUNT_FILTER_SAT and sets
+ERRORS[6] (filter_sat), with the same timing, clear and reset as the other
+counters and ERRORS bits. An estimate that never reaches its written event,
+because a core reset ends it, is not counted. Like every counter,
+COUNT_FILTER_SAT sits behind its own clock gate, which opens only for its
+event, a clear or a core reset. The ERRORS register has no clock gate.
 
 The status bit busy is 1 while the H port holds a word, the H buffer holds a
 committed estimate or is reading one, or the engine, the apply unit or the
@@ -413,6 +436,11 @@ For the new row the lane negates the Q product, which gives conj(c) r. The
 divisor operations keep only the I part, which is the real part of section 4.
 The scale operation writes F_i[m] over G_i[m].
 
+The lane also rounds and saturates the Q part of the divisor operations
+(a and gain), which is stored nowhere, so a clip of that part does not make
+the estimate clipped. For every other operation a clip of either part
+counts.
+
 9.2 Microarchitecture
 ---------------------
 
@@ -445,7 +473,8 @@ of its own.
    term of an operation, so sums are exact.
 4. Round applies rnd and sat at the shift of the operation, which is fixed or
    taken from the reciprocal, and writes the context register or the divisor
-   register of the reciprocal unit.
+   register of the reciprocal unit. In the same cycle it registers the clip
+   flag of the result (section 9.6).
 
 An operation of n terms issued in cycle t is written at the end of cycle
 t + n + 2. A later operation reads the result from the context from cycle
@@ -624,6 +653,38 @@ that would take its context next, to the first slot 0 after its last row. The
 schedule of the other block runs on unchanged, and no operation waits on the
 write-back, so contention stretches the latency of the stalled block cycle
 for cycle and never alters a result.
+
+9.6 Clip flags
+--------------
+
+The engine collects the clips of section 4 for each estimate in its context.
+The flags change no result, no schedule slot and no cycle count.
+
+The round stage of a lane registers a clip flag at the end of the cycle in
+which it writes a result whose counted part was clipped (section 9.1). The
+flag is tagged with the context of the result, which the lane already
+carries to its write. At the end of the next cycle the flag is set into the
+flag of that context. Each context holds one flag, which is cleared when an
+estimate takes the context and by a core reset. A context stays busy until
+its last row has been written (section 9.5), so the next estimate of that
+context cannot clear the flag before it is used.
+
+The tag must be the context and not the phase. The phase-to-context map
+moves at the end of slot 67, while eight operations issued in phase 0 are
+still in the lanes. In the table of section 9.3 these are u2.0.1, u2.0.3 and
+u2.1.1, written at the end of cycle 68, u2.1.2 and u2.1.3 at 69, v3.2 at 72,
+and v3.0 and v3.1 at 73. A clip of one of them, tagged with phase 0 and
+mapped to a context after the map has moved, would be charged to the block
+taken at cycle 68, which then holds phase 0.
+
+The written event takes the flag of the context at the last row's write
+handshake, together with the lane flags of that cycle that carry the same
+context. The flag cannot be copied when the last row is loaded for
+write-back. With unbias set, the last operation, f2.3 (F_2[3]), is written
+at the end of cycle 128, and its flag reaches the context at the end of
+cycle 129, which is also when row 2 is loaded into the write-back register. A copy made at
+that load would miss a clip of F_2[3] alone, whether or not the G buffer
+stalls the row.
 
 10. Apply pipeline
 ==================
@@ -861,6 +922,13 @@ write, and stage E9 carries the reciprocal into the B register in the cycle
 it leaves the unit, so both end at lane operand registers as well as at
 their own.
 
+Release 1.3 adds the clip flag registers of the lanes (section 9.6) as ends
+of stage E5. Their flag is formed from the same sum and shift as the
+rounded result. The tables of this section are those of release 1.2, which
+the stage check of release 1.2 reads, and the stage table of release 1.3
+(Register stages of release 1.3) lists the new ends. No other stage and no
+window changes.
+
 11.2 Apply datapath
 -------------------
 
@@ -1026,11 +1094,14 @@ configuration  pclk to     enable, unbias, modulation, clear   after ``presetn``
                clk         (5 bits)                            CONTROL or MODULATION or a 1 to CLEAR,
                                                                and while the core holds no
                                                                configuration
-status         clk to      busy, ERRORS and the five counters  continuously
-               pclk        (87 bits)
+status         clk to      busy, ERRORS and the six counters   continuously
+               pclk        (104 bits)
 core ready     clk to      ``cfg_valid`` as a level            not a message
                pclk
 =============  ==========  ==================================  =========================================
+
+The status message of release 1.3 is 17 bits wider than that of release 1.2
+(COUNT_FILTER_SAT and ERRORS[6]), and its handshake is unchanged.
 
 A handshake takes about six ``pclk`` cycles from request to request. A
 CONTROL or MODULATION write therefore reaches the core within eight ``pclk``
@@ -1077,6 +1148,11 @@ the pins and the grid, and adds the SRAM clock gates in the channels
 (section 14.6.1); its routed utilization is 56.07% with 51,359 placed cells.
 The layout of the 1.1 GHz grade (run 12) keeps all of these as well, and
 its routed utilization is 56.34% with 52,012 placed cells.
+
+Release 1.3 is made as an ECO on the routed database of release 1.2. Cells
+and wires that still serve keep their places, and the outline, the SRAM row
+with its clock gates, the pins, the grid and the abstract are unchanged. The
+new cells are placed among the old ones.
 
 14.1 Outline
 ------------
@@ -1325,6 +1401,13 @@ to BUFx16f (BUFx2 to BUFx24 in run 10, BUFx2 to BUFx16f in run 12, where 329
 of the tree's 341 buffers are SLVT). The shift mode times the
 tree against the shift clock (integration notes, section 7).
 
+The ECO of release 1.3 makes its new flip-flops scan flip-flops under their
+own names, as the base layout does, and the chains of release 1.2 keep their
+order. Each new ``clk`` flip-flop joins the chain of 0 to 14 that passes
+beside it, and the new ``pclk`` flip-flops join chain 15. The new scan and
+test enables are connected to leaves of the scan_en tree, so that the port
+net still drives the root buffer alone.
+
 14.6 Clock gating
 -----------------
 
@@ -1334,7 +1417,9 @@ The synthesized design holds 108 clock gates: the 96 ICGx2 of release 1.0,
 two ICGx2 of the sequencer's per-block state added in release 1.1, and the
 ten ICGx4 of the SRAMs. 6,995 of the 7,379 flip-flops (94.8%) are clocked
 through a gate, against 5,630 (76%) in release 1.0. The rest are control
-registers on the free-running clock.
+registers on the free-running clock. Release 1.3 adds one ICGx2 for
+COUNT_FILTER_SAT (section 8.4), which makes 109 clock gates, and 7,045 of
+its 7,439 flip-flops are clocked through a gate (synthesized netlist).
 
 The sequencer's written flags, pending counts and modes (1,365 flip-flops)
 change only on a first H word, a drop, a written filter or under reset, and
@@ -1343,6 +1428,13 @@ outputs changed about once in 60,000 cycles (run 9). One gate opens for the
 written flags and pending counts on any of those events or under reset, and
 one for the modes on a written filter. Each register still selects its own
 next value, so the gate only removes edges at which nothing changes.
+
+The ECO places its new cells without building a clock tree, so each new
+clock pin is then connected to a leaf net of its own clock group. The clip flag registers of a lane take the
+leaves of that lane's registers. On the root of ``clk`` a clip register
+would take its clock about 200 ps before the other ends of stage E5, which
+fails the stage, and a root-clocked register that feeds the status message
+would need about 150 ps of hold delay at FF.
 
 The figures of the rest of this section come from the routed database of
 run 12 with its extracted parasitics (``make ram_gates``), against run 10
@@ -1527,6 +1619,12 @@ from 23% to 34%. The formats are kept because the G buffer word is fixed at
 16-bit I and Q, and the loss on the random classes stays as small as stated
 above. A wider internal format for G, v and c is the remedy if such
 channels matter.
+
+From release 1.3 on, software can see these channels. Every estimate in
+which sat clipped a stored value counts in COUNT_FILTER_SAT and sets
+ERRORS[6] (section 8.4), so link adaptation can lower the rank when they
+occur. The accuracy test reports the flagged estimates of each class of the
+channel set of section 15.1.
 
 15.4 Pass figure
 ----------------
