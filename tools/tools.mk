@@ -30,6 +30,17 @@ define synthesize
 	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
 
+# $(call synthesize_following,base|patched,out_dir,choices,sdc,sources)
+# The base run repeats the frozen synthesis and writes its choices; the
+# patched run builds its operators as those choices tell (FLOW-063 counts
+# what it followed).
+define synthesize_following
+	mkdir -p $(2)
+	$(GATESYN) tools/synth_eco.tcl $(1) $(3) $(2) $(DESIGN) $(LANES) $(THREADS) $(4) $(5) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-063\|PROOF-001" $(2)/synth.log
+endef
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
