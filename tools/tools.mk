@@ -47,6 +47,7 @@ endef
 
 # Layout scripts keep to OpenROAD's commands, and laypnr's own are hooks
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+export ECO_HOOKS    := tools/eco_hooks.tcl
 
 # Any error, or a constraint that names nothing, fails the stage
 LAYOUT_FAULTS := ERROR|STA-0101|STA-0349|STA-0351|STA-0354|STA-0355|STA-0359|STA-0361|STA-0363|STA-0366
