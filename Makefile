@@ -308,14 +308,19 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100
 
-# The whole flow again from synthesis, then every check of sign-off
+# The whole flow again from synthesis, the ECO of release 1.3 on its routed
+# database, then every check of sign-off in the four configurations
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory eco1_gds eco1_views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(GRADE) -j $(SIGNOFF_CORES)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES)
+	$(ECO_GRADE) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
+	$(MAKE) --no-print-directory eco1_checks eco1_reports
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -368,3 +373,115 @@ check_reset_x_netlist: $(CELL_MODELS)
 	@grep -q "^reset_x: pass" $(CHECKS)/reset_x_netlist/sim.log
 
 include tests/faults/faults.mk
+
+# ------------------------------------------------------------------------------
+# ECO of release 1.3
+# ------------------------------------------------------------------------------
+
+# The frozen design above stays as it is. The patches in eco/ apply to a copy
+# of its sources, which is synthesized following the base synthesis and laid
+# into the routed database of the base by a script of its own.
+ECO_BUILD   := build/$(DESIGN)_eco1
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_FROZEN  := $(RTL) $(wildcard model/*.sv tb/*.sv tb/models/*.sv tests/accuracy/* tests/models/*.sv)
+ECO_FINAL   := $(ECO_BUILD)/final/final
+
+.PHONY: eco1_src eco1_synth eco1_difference eco1_netlist eco1_update eco1_route eco1 eco1_gds eco1_views
+
+eco1_src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied
+
+# The base synthesis again with its choices written, which must give the base
+# netlist byte for byte, then the patched copy following those choices
+eco1_synth: $(ECO_BUILD)/synth/synth.v
+
+$(ECO_BUILD)/base_synth/synth.v: $(BUILD)/synth/synth.v tools/synth_eco.tcl
+	$(call synthesize_following,base,$(ECO_BUILD)/base_synth,$(ECO_BUILD)/base_synth/choices.txt,constraints/func.sdc,$(RTL))
+	cmp $@ $(BUILD)/synth/synth.v
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/base_synth/synth.v $(ECO_SRC)/applied
+	$(call synthesize_following,patched,$(ECO_BUILD)/synth,$(ECO_BUILD)/base_synth/choices.txt,constraints/func.sdc,$(ECO_RTL))
+
+# Cells of the base netlist that the ECO netlist keeps, changes and adds
+eco1_difference: $(ECO_BUILD)/synth/synth.v
+	@mkdir -p $(ECO_BUILD)/logs
+	BASE_NETLIST=$(BUILD)/synth/synth.v ECO_NETLIST=$(ECO_BUILD)/synth/synth.v \
+	  $(call layout,tools/netlist_difference.tcl,$(ECO_BUILD)/logs/difference.log)
+	@grep "^difference:" $(ECO_BUILD)/logs/difference.log
+
+# Scan twins and chains of the ECO netlist, from the routed base netlist
+eco1_netlist: $(ECO_BUILD)/netlist/eco.v
+
+$(ECO_BUILD)/netlist/eco.v: $(ECO_BUILD)/synth/synth.v $(FINAL).odb flow/eco1_netlist.tcl flow/settings.tcl
+	@mkdir -p $(ECO_BUILD)/netlist $(ECO_BUILD)/logs
+	ECO_BASE_NETLIST=$(FINAL).v ECO_SYNTH_NETLIST=$(ECO_BUILD)/synth/synth.v ECO_SCAN_NETLIST=$@ \
+	  $(call layout,flow/eco1_netlist.tcl,$(ECO_BUILD)/logs/eco1_netlist.log)
+	@grep "^eco netlist:" $(ECO_BUILD)/logs/eco1_netlist.log | grep -v "joins the chain"
+
+# The routed base takes on the ECO netlist, and the new sinks go on the
+# leaves of their trees
+eco1_update: $(ECO_BUILD)/eco1_update/eco1_update.odb
+
+$(ECO_BUILD)/eco1_update/eco1_update.odb: $(ECO_BUILD)/netlist/eco.v $(FINAL).odb flow/eco1_update.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE_DB=$(FINAL).odb ECO_SCAN_NETLIST=$(ECO_BUILD)/netlist/eco.v BUILD_DIR=$(ECO_BUILD) \
+	  $(call layout,flow/eco1_update.tcl,$(ECO_BUILD)/logs/eco1_update.log)
+	@grep "^eco update:" $(ECO_BUILD)/logs/eco1_update.log
+
+eco1_route: $(ECO_BUILD)/route/route.odb
+
+$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/eco1_update/eco1_update.odb flow/eco1_route.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+	BUILD_DIR=$(ECO_BUILD) $(call layout,flow/eco1_route.tcl,$(ECO_BUILD)/logs/eco1_route.log)
+
+# Repair on extracted parasitics and fill, by the ECO stage of the base flow
+eco1: $(ECO_FINAL).odb
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/route/route.odb flow/eco.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+	BUILD_DIR=$(ECO_BUILD) $(call layout,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log)
+
+eco1_gds: $(ECO_FINAL).gds
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(ECO_FINAL).def --top $(DESIGN) --out $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_BUILD)/logs/gds.log
+
+# Views, own checks and reports of the ECO run the base rules on the ECO
+# build and its patched sources, and must not rebuild the ECO database. The
+# stage check reads the stage table of release 1.3.
+ECO_CHECKS := build/checks_eco1
+ECO_MAKE   := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) RTL="$(ECO_RTL)" \
+              -o $(ECO_FINAL).odb -o $(ECO_FINAL).gds
+ECO_STAGES := STAGE_TABLE=doc/stages_release_1_3.rst STAGE_SECTION=1 STAGE_SOURCE="the stage table of release 1.3"
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
+ECO_GRADE   := signoff run signoff/$(DESIGN)_eco1_g1100.toml
+
+.PHONY: eco1_checks eco1_reports eco1_stage_report eco1_function
+
+eco1_views: $(ECO_FINAL).gds
+	$(ECO_MAKE) views
+
+eco1_stage_report: $(ECO_FINAL).odb
+	$(ECO_STAGES) $(ECO_MAKE) stage_report STAGE_REPORT=doc/stage_slack_release_1_3.rst
+
+eco1_checks: eco1_views eco1_stage_report
+	$(ECO_MAKE) check_floorplan_routed check_views check_sdc_views check_scan check_reset_x check_reset_x_netlist
+
+eco1_reports: $(ECO_FINAL).odb
+	$(ECO_MAKE) ram_gates hold_buffers clock_insertion scan_enable port_paths sram_write_hold cell_count
+
+# The patched bench at both grades
+eco1_function: $(ECO_SRC)/applied
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_function_eco1
+	$(ECO_GRADE) --only lock,design,bench --out build/signoff_function_eco1_g1100

@@ -12,14 +12,14 @@ source flow/settings.tcl
 # table whose header names the columns Stage, From, To and Window. From and To
 # hold register names with * (written with dots between levels, as in the
 # flat netlist), and Window the least and largest path delay in ps.
-proc read_stage_table {file} {
+proc read_stage_table {file section} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
 
-  set start [lsearch -regexp $lines {^11\. }]
+  set start [lsearch -regexp $lines "^$section\\. "]
   if {$start < 0} {
-    error "stages: no section 11 in $file"
+    error "stages: no section $section in $file"
   }
   set lines [lrange $lines $start end]
   set stop [lsearch -regexp [lrange $lines 1 end] {^[0-9]+\. }]
@@ -39,12 +39,12 @@ proc read_stage_table {file} {
     set at [read_table $lines $rule $heading stages]
   }
   if {![llength $stages]} {
-    error "stages: section 11 of $file holds no table yet"
+    error "stages: section $section of $file holds no table yet"
   }
 
   # The windows hold for the core period that the section states
   if {![regexp {core period of ([0-9]+) ps} [join $lines " "] -> period]} {
-    error "stages: section 11 of $file states no core period for its windows"
+    error "stages: section $section of $file states no core period for its windows"
   }
   return [list $period $stages]
 }
@@ -98,7 +98,7 @@ proc read_table {lines rule heading stages_name} {
   foreach name {stage from to window} {
     set column [lsearch -nocase -glob $header "$name*"]
     if {$column < 0} {
-      error "stages: a table of section 11 has no column $name"
+      error "stages: a stage table has no column $name"
     }
     lappend columns $column
   }
@@ -119,7 +119,11 @@ proc read_table {lines rule heading stages_name} {
   return [expr {$index + 1}]
 }
 
-lassign [read_stage_table doc/specification.rst] window_period stages
+# The ECO of release 1.3 has a stage table of its own, in its own document
+set table_file    [expr {[info exists ::env(STAGE_TABLE)] ? $::env(STAGE_TABLE) : "doc/specification.rst"}]
+set table_section [expr {[info exists ::env(STAGE_SECTION)] ? $::env(STAGE_SECTION) : 11}]
+set table_source  [expr {[info exists ::env(STAGE_SOURCE)] ? $::env(STAGE_SOURCE) : "the specification"}]
+lassign [read_stage_table $table_file $table_section] window_period stages
 
 # ------------------------------------------------------------------------------
 # Design
@@ -418,7 +422,7 @@ lappend text \
   [rst_paragraph "The macro is timed at SS with the extracted parasitics, propagated clocks,\
    the functional constraints and their derates, at a core period of\
    [format %.0f $period] ps. The stages and their\
-   registers are those of the register stage tables of the specification.\
+   registers are those of the register stage tables of $table_source.\
    For each stage the worst setup path from any of its start registers to\
    any of its end registers is given, with its start and end register, or\
    the SRAM pin where the path starts or ends at an SRAM. The arrival counts\
