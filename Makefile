@@ -467,10 +467,18 @@ ECO_STAGES := STAGE_TABLE=doc/stages_release_1_3.rst STAGE_SECTION=1 STAGE_SOURC
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
 ECO_GRADE   := signoff run signoff/$(DESIGN)_eco1_g1100.toml
 
-.PHONY: eco1_checks eco1_reports eco1_stage_report eco1_function
+.PHONY: eco1_checks eco1_reports eco1_stage_report eco1_function eco1_picture
 
 eco1_views: $(ECO_FINAL).gds
 	$(ECO_MAKE) views
+
+# The ECO's layout with its new cells marked
+eco1_picture: doc/layout_release_1_3.png
+
+doc/layout_release_1_3.png: $(ECO_FINAL).odb $(FINAL).odb scripts/picture_eco.py
+	$(PYTHON) scripts/picture_eco.py $(FINAL).def $(ECO_FINAL).def $@ 800 > $(ECO_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_BUILD)/logs/picture.log
 
 eco1_stage_report: $(ECO_FINAL).odb
 	$(ECO_STAGES) $(ECO_MAKE) stage_report STAGE_REPORT=doc/stage_slack_release_1_3.rst
@@ -479,7 +487,8 @@ eco1_checks: eco1_views eco1_stage_report
 	$(ECO_MAKE) check_floorplan_routed check_views check_sdc_views check_scan check_reset_x check_reset_x_netlist
 
 eco1_reports: $(ECO_FINAL).odb
-	$(ECO_MAKE) ram_gates hold_buffers clock_insertion scan_enable port_paths sram_write_hold cell_count
+	$(ECO_MAKE) ram_gates hold_buffers clock_insertion scan_enable port_paths cell_count
+	$(ECO_MAKE) sram_write_hold WRITE_HOLD_RUNS="route_extracted final_extracted"
 
 # The patched bench at both grades
 eco1_function: $(ECO_SRC)/applied
