@@ -326,7 +326,7 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := function check_reset_x place_repair equivalence early check_floorplan check_scan
+CI_STEPS := function eco1_function check_reset_x place_repair equivalence early check_floorplan check_scan
 
 ci:
 	@passed=0; \
@@ -467,7 +467,7 @@ ECO_STAGES := STAGE_TABLE=doc/stages_release_1_3.rst STAGE_SECTION=1 STAGE_SOURC
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco1.toml
 ECO_GRADE   := signoff run signoff/$(DESIGN)_eco1_g1100.toml
 
-.PHONY: eco1_checks eco1_reports eco1_stage_report eco1_function eco1_picture
+.PHONY: eco1_checks eco1_reports eco1_stage_report eco1_function eco1_picture eco1_counter eco1_accuracy
 
 eco1_views: $(ECO_FINAL).gds
 	$(ECO_MAKE) views
@@ -489,6 +489,14 @@ eco1_checks: eco1_views eco1_stage_report
 eco1_reports: $(ECO_FINAL).odb
 	$(ECO_MAKE) ram_gates hold_buffers clock_insertion scan_enable port_paths cell_count
 	$(ECO_MAKE) sram_write_hold WRITE_HOLD_RUNS="route_extracted final_extracted"
+
+# The saturation of COUNT_FILTER_SAT at 0xFFFF, on the sequencer and the
+# APB block of the patched copy, and the accuracy test with the patched model
+eco1_counter: $(ECO_SRC)/applied
+	sh $(ECO_SRC)/tests/eco_counter/run.sh
+
+eco1_accuracy: $(ECO_SRC)/applied
+	sh $(ECO_SRC)/tests/accuracy/run.sh
 
 # The patched bench at both grades
 eco1_function: $(ECO_SRC)/applied
