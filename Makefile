@@ -309,15 +309,18 @@ function:
 	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100
 
 # The whole flow again from synthesis, the ECO of release 1.3 on its routed
-# database, then every check of sign-off in the four configurations
+# database, then every check of sign-off in the four configurations, two at
+# a time
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_eco1 $(DESIGN)_eco1_g1100
+
+run_signoff_%:
+	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / 2 ))
+
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory eco1_gds eco1_views
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(GRADE) -j $(SIGNOFF_CORES)
-	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES)
-	$(ECO_GRADE) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
 	$(MAKE) --no-print-directory eco1_checks eco1_reports
