@@ -17,6 +17,42 @@ fuzhou_mmse,setup_slack_ns,0.142126
 fuzhou_mmse,synth_cells,47226
 fuzhou_mmse,timed_endpoints,40195
 fuzhou_mmse,wire_length_um,488426
+fuzhou_mmse_eco1,bench_apply_latency,13
+fuzhou_mmse_eco1,bench_filter_latency,131
+fuzhou_mmse_eco1,bench_slot_cycles,18630
+fuzhou_mmse_eco1,bench_vector_interval,8
+fuzhou_mmse_eco1,cell_area_um2,7817.46
+fuzhou_mmse_eco1,core_area_um2,39016.7
+fuzhou_mmse_eco1,die_area_um2,39892.6
+fuzhou_mmse_eco1,die_aspect,1.5
+fuzhou_mmse_eco1,excepted_endpoints,456
+fuzhou_mmse_eco1,exceptions,9
+fuzhou_mmse_eco1,hold_slack_ns,0.002436
+fuzhou_mmse_eco1,max_delays_ns,1
+fuzhou_mmse_eco1,period_ns,1
+fuzhou_mmse_eco1,power_mw,42.5994
+fuzhou_mmse_eco1,setup_slack_ns,0.143775
+fuzhou_mmse_eco1,synth_cells,47623
+fuzhou_mmse_eco1,timed_endpoints,40498
+fuzhou_mmse_eco1,wire_length_um,492592
+fuzhou_mmse_eco1_g1100,bench_apply_latency,13
+fuzhou_mmse_eco1_g1100,bench_filter_latency,131
+fuzhou_mmse_eco1_g1100,bench_slot_cycles,18630
+fuzhou_mmse_eco1_g1100,bench_vector_interval,8
+fuzhou_mmse_eco1_g1100,cell_area_um2,7817.46
+fuzhou_mmse_eco1_g1100,core_area_um2,39016.7
+fuzhou_mmse_eco1_g1100,die_area_um2,39892.6
+fuzhou_mmse_eco1_g1100,die_aspect,1.5
+fuzhou_mmse_eco1_g1100,excepted_endpoints,456
+fuzhou_mmse_eco1_g1100,exceptions,9
+fuzhou_mmse_eco1_g1100,hold_slack_ns,0.002436
+fuzhou_mmse_eco1_g1100,max_delays_ns,0.909
+fuzhou_mmse_eco1_g1100,period_ns,0.909
+fuzhou_mmse_eco1_g1100,power_mw,43.6761
+fuzhou_mmse_eco1_g1100,setup_slack_ns,0.052775
+fuzhou_mmse_eco1_g1100,synth_cells,47623
+fuzhou_mmse_eco1_g1100,timed_endpoints,40498
+fuzhou_mmse_eco1_g1100,wire_length_um,492592
 fuzhou_mmse_g1100,bench_apply_latency,13
 fuzhou_mmse_g1100,bench_filter_latency,131
 fuzhou_mmse_g1100,bench_slot_cycles,18630
