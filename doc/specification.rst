@@ -1624,7 +1624,25 @@ From release 1.3 on, software can see these channels. Every estimate in
 which sat clipped a stored value counts in COUNT_FILTER_SAT and sets
 ERRORS[6] (section 8.4), so link adaptation can lower the rank when they
 occur. The accuracy test reports the flagged estimates of each class of the
-channel set of section 15.1.
+channel set of section 15.1, with unbias on and off, as the next table gives
+(``make eco1_accuracy``).
+
+========================  =====  ==================  ==================
+Class                     Cases  Flagged, unbias 1   Flagged, unbias 0
+========================  =====  ==================  ==================
+Random, 10 dB             100    0                   0
+Random, 20 dB             100    0                   0
+Random, 30 dB             300    5                   1
+Padded, rank 1 to 3       120    0                   0
+Weak layer                100    97                  82
+Collinear, 30 dB          30     0                   0
+Collinear, no noise       30     17                  9
+========================  =====  ==================  ==================
+
+The padded class flags nothing, since a padded layer stores only zeros, the
+divisor 1.0 and rows that it leaves as they were. The weak-layer class is
+flagged in 97 of 100 estimates with the gains computed and in 82 without,
+because the gain and scale operations of the weak row clip too.
 
 15.4 Pass figure
 ----------------
