@@ -38,6 +38,8 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 12f  12b and 12d, lane regions       tree       +19.8   0        n/a   n/a       n/a  7,905  n/a     54,478
 12   12b and 12d, both grades        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
 13   release 1.2, fresh clone        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
+14a  ECO of 1.3, update aim 5 ps     ECO        +7.9    0        +5.3  0         0    7,813  n/a     52,516
+14   ECO of 1.3, update aim 45 ps    sign-off   +52.8   0        +2.4  0         0    7,817  56.50%  52,587
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -48,7 +50,11 @@ at the tree stage is the flow's worst slack of clk, and 12f's WNS is that of
 its worst register stage. Run 12 is signed off at both grades on one
 layout, and its WNS is that of the 1.1 GHz grade (+142.1 ps at 1.0 GHz).
 Run 13 rebuilt run 12 byte for byte from a fresh clone and passed the
-release bars in both configurations.
+release bars in both configurations. Run 14 is the ECO of release 1.3 on
+the routed database of run 12, signed off at both grades (its WNS is that of
+the 1.1 GHz grade, +143.8 ps at 1.0 GHz); 14a is the same ECO with the
+update's repair aimed at 5 ps, judged after the ECO stage on the flow's own
+timing.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

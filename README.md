@@ -8,11 +8,52 @@ the row-recursive (Greville) method, divides each row by its diagonal gain,
 stores the filter in SRAM, and equalizes the received vectors of that block
 with QPSK to 256-QAM hard decisions. The macro holds about 52,000 placed
 cells and ten 256x128 SRAMs, and is configured over APB. The hand-off views
-(LEF and Liberty at SS and FF) are in `views/`.
+(LEF and Liberty at SS and FF) are in `views/`, with the timing models of
+release 1.3 in `views/release_1_3/`.
 
 ![layout](doc/layout.png)
 
 ## Releases
+
+Release 1.3 adds a status for the one known weakness of the 16-bit formats:
+an estimate in which saturation changed a stored value of the filter
+computation now counts in `COUNT_FILTER_SAT` (APB 0x02C) and sets the
+sticky `ERRORS[6]`, and `ID` reads 0x464D0002, so that the modem's link
+adaptation can lower the rank when a layer is too weak. Cycle counts,
+output words, ports, outline, pins and the LEF stay as in release 1.2. The
+change was made as an ECO on the routed database of release 1.2 (run 14):
+the frozen design's RTL, bench, model, constraints and flow are unchanged
+and still rebuild release 1.2's routed database byte for byte, the RTL,
+model and bench change is a patch in `eco/` that make applies to a copy,
+and the ECO stages (`make eco1_synth eco1_netlist eco1_update eco1_route
+eco1 eco1_gds eco1_views`) take the base layout to the patched design. Two
+sign-off configurations judge the ECO database, `signoff/fuzhou_mmse_eco1.toml`
+at 1.0 GHz and `signoff/fuzhou_mmse_eco1_g1100.toml` at 1.1 GHz, with a
+frozen table whose start is the routed DEF of release 1.2. Release 1.3 is
+not made yet: its release run from a fresh clone is under way, and the
+figures below come from run 14 (commit b480383, the recording sign-off of
+both ECO configurations, each SIGNOFF PASS with 30 checks passed).
+
+| Figure (run 14 against run 12) | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Setup at SS, 1.1 GHz / 1.0 GHz | +51.1 / +142.1 ps | +52.8 / +143.8 ps |
+| Hold at SS / TT / FF, both modes | +19.2 / +10.5 / +2.5 ps | +18.7 / +9.2 / +2.4 ps |
+| Power at TT, 1.1 GHz / 1.0 GHz | 43.60 / 42.53 mW | 43.68 / 42.60 mW |
+| Static drop VDD / VSS, 1.1 GHz | 0.96 / 0.90% | 0.96 / 0.90% |
+| Stage slack at 909 ps, spread | 55.9 to 144.2 ps, 88.4 ps | 46.3 to 144.2 ps, 98.0 ps |
+| Placed cells, utilization | 52,012, 56.34% | 52,587, 56.50% |
+| Cells added, removed, resized, moved | | 711, 136, 229, 268 (2,488 nets routed again) |
+| Flip-flops, clock gates | 7,379, 108 | 7,439, 109 |
+| Hold buffers, of them on SRAM write data | 360, 19 | 359, 19 |
+
+The change added 711 cells where 150 to 300 were expected: the netlist of
+the change adds 455 (60 flip-flops, a clock gate and the clip compares,
+flags, counter and read multiplexer), and the update rebuilt the cones in
+which synthesis did not follow the base and repaired them back to the base
+setup margin (run 14 record). The picture of the ECO layout marks the new
+cells in red.
+
+![ECO layout](doc/layout_release_1_3.png)
 
 Release 1.2 adds the 1.1 GHz grade: the same function, cycle counts,
 outline, pins and power goal, with `clk` signed off at 0.909 ns, while the
@@ -82,7 +123,27 @@ and 2).
 
 ## Status
 
-Closed: the release run of the complete sign-off command gave SIGNOFF PASS
+Release 1.3, run 14: both ECO configurations gave SIGNOFF PASS with 30
+checks passed and 4 not applicable (antenna, levels, faults and record,
+which wrote the figures). The frozen check kept ports, pins, pin order and
+outline, and the ECO's goals on cells and nets held. The ECO's own checks
+passed on its database: the stage check against the stage table of release
+1.3 (`doc/stage_slack_release_1_3.rst`), the routed floorplan and scan
+targets, the scan shift through all 16 chains, the reset simulation on the
+patched RTL and the ECO's routed netlist, the timing models against flat
+timing and the written constraint views against their sources. The update
+stage's checks of the new sinks and of the `scan_en` port net passed, and
+each was seen to fail on a bad input. Open for release 1.3: its release run
+from a fresh clone (`make signoff` in all four configurations and
+`--release` in the two ECO configurations). Known limits of the ECO: it
+added 711 cells against an expected 150 to 300, a clip of the Q part alone
+of a divisor or gain operation was found in no channel, so the bench does
+not exercise that case of the rule, the draw of mutants placed none in the
+new logic, the new counter's registers are the latest group behind a clock
+gate (spread of group means 21.9 ps against 14.3 ps), and chain 1 holds 505
+flip-flops against 483 before.
+
+Release 1.2: the release run of the complete sign-off command gave SIGNOFF PASS
 in each configuration with 31 checks passed (the lock, timing in both modes
 at SS, TT and FF, clocks, electrical rules, routing, placement, grid, power,
 static drop, DRC, LVS, equivalence, gate simulation, bench, coverage,
@@ -119,11 +180,14 @@ from a report, a review or a failing test, named in its commit. Release 1.1
 made two: the SRAM clock gates (commit ecc9154) and the gates of the
 sequencer's per-block state (commit a52385b), both for the power report of
 run 9. Release 1.2 changes no RTL: the layout levers closed every stage at
-0.909 ns.
+0.909 ns. Release 1.3 changes the RTL by a patch in `eco/` (commit d1f0101),
+for the status of clipped filter estimates that the weakness below asks
+for, and leaves `rtl/` as release 1.2 froze it.
 
 Known weakness: with the 16-bit filter format, a layer 20 to 30 dB weaker
 than the others saturates its rows and raises the symbol error rate of the
-other layers (block specification, section 15).
+other layers (block specification, section 15). From release 1.3 on,
+software sees it through `COUNT_FILTER_SAT` and `ERRORS[6]`.
 
 ## Build and test
 
@@ -133,21 +197,29 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the bench again with the core clock at 0.909 ns in the
-configuration of the 1.1 GHz grade, and the four-state reset simulation of
-the RTL, then synthesis and the layout flow through scan stitching and
+configuration of the 1.1 GHz grade, the patched bench of release 1.3 in both
+ECO configurations (the lock, design and bench checks, after make has
+applied the patches in `eco/` to a copy), and the four-state reset
+simulation of the RTL, then synthesis and the layout flow through scan stitching and
 placement repair, proves the placed netlist equal to the RTL, and runs the
 early sign-off checks of both configurations, the floorplan and scan target
 check and the scan shift simulation on the placed design. `make signoff`
-rebuilds the design from a clean checkout to GDS and runs the complete
-sign-off in both configurations and the project's own checks. The layout is
+rebuilds the design from a clean checkout to GDS, lays the ECO of release
+1.3 into its routed database, runs the complete sign-off in all four
+configurations, two at a time, and runs the project's own checks on both
+databases (`make eco1_checks eco1_reports` for the ECO). The layout is
 built for the 1.1 GHz grade (`CORE_PERIOD` = 909 ps). Other targets: `make
 synth`, `make place_repair`, `make route`, `make eco`, `make gds`, `make
 views`, `make picture`, `make check_stages`, `make check_stages_cts`, `make
 stage_report`, `make check_views`, `make check_sdc_views`, `make
 check_scan`, `make check_reset_x`, `make ram_gates`, `make hold_buffers`,
 `make clock_insertion`, `make scan_enable`, `make port_paths`, `make pins`
-(which writes the pin positions of release 1.0 from the abstract), and
-`tests/accuracy/run.sh` for the model's accuracy.
+(which writes the pin positions of release 1.0 from the abstract), `make
+sram_write_hold`, `make cell_count`, `tests/accuracy/run.sh` for the model's
+accuracy, and for the ECO `make eco1_difference` (the cells that its netlist
+keeps, removes and adds), `make eco1_counter` (the counter driven to
+0xFFFF), `make eco1_accuracy` (the flagged estimates of each class) and
+`make eco1_picture`.
 
 ## Tools
 
@@ -167,6 +239,9 @@ picture. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `doc/interface.rst` | ports, registers, binding, error cases and resets |
 | `doc/design_review.rst` | faults found in the plan and the runs that cover them |
 | `doc/integration.rst` | integration notes for the modem's top level |
-| `doc/stage_slack.rst` | stage slack report of the routed macro (generated by `make stage_report`) |
+| `doc/stage_slack.rst` | stage slack report of the routed macro of release 1.2 (generated by `make stage_report`) |
+| `doc/stages_release_1_3.rst` | register stage table of release 1.3, which the ECO's stage check reads |
+| `doc/stage_slack_release_1_3.rst` | stage slack report of the ECO database (generated by `make eco1_stage_report`) |
+| `eco/` | the RTL, model and bench change of release 1.3, as patches against the frozen sources |
 | `runs/` | table of runs and a record of each run that decided something |
 | `signoff/pending` | sign-off items that are not met yet, with their figures |
