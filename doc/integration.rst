@@ -12,15 +12,18 @@ Fuzhou-MMSE integration notes
 
 ``fuzhou_mmse`` is a hard macro of 244.62 x 163.08 um (39,893 um2, aspect
 1.500), of which the modem places two instances, one for each 100 MHz
-carrier. These notes describe release 1.2, one layout signed off at two
-speed grades: ``clk`` at 1.0 GHz (the base grade) and at 1.1 GHz. Their
-figures come from run 12, whose routed database the release run rebuilt, so
-they are the figures of the released views. Release 1.2 keeps the outline,
-the pins and the abstract of releases 1.0 and 1.1: its LEF is the same
-file. The ten SRAMs lie along the south edge and the logic in a band above
-them. The west and east pins sit beside that band, and the south edge has
-none. The pins are placed by edge as the next table gives, with their spans
-in macro coordinates as the abstract gives them.
+carrier. These notes describe release 1.3, a functional ECO on the routed
+database of release 1.2 that adds a count of clipped filter estimates
+(section 6.1). One ECO layout is signed off at two speed grades: ``clk`` at
+1.0 GHz (the base grade) and at 1.1 GHz. Its routed figures come from run
+14, which the run 14 record describes, and its views equal those in the
+repository. Release 1.2's figures (run 12) are given beside them where the
+releases are compared. Release 1.3 keeps the outline, the pins and the abstract of
+releases 1.0 to 1.2, and its LEF is the same file. The ten SRAMs lie along
+the south edge and the logic in a band above them. The west and east pins
+sit beside that band, and the south edge has none. The pins are placed by
+edge as the next table gives, with their spans in macro coordinates as the
+abstract gives them.
 
 =====  ===========================================  =====  =======  =======================
 Edge   Ports                                        Pins   Layers   Span (um)
@@ -39,7 +42,7 @@ Signals use M1 to M7 only. The supply mesh inside the macro is M8
 (horizontal) and M9 (vertical), and the VDD and VSS pins are its M9 straps,
 which run the full height of the macro. Each strap is 1.2 um wide with a
 pitch of 10.8 um for each net, and the VDD and VSS straps alternate 5.4 um
-apart. The straps of the layout, the same in releases 1.0 to 1.2, are given
+apart. The straps of the layout, the same in releases 1.0 to 1.3, are given
 in the next table, as x ranges in macro coordinates.
 
 =====  ======  ================  ================
@@ -91,23 +94,29 @@ against an instance in R0.
 2. Hand-off views
 =================
 
-``make views`` writes the views from the routed database. The views are
+``make views`` writes the views from the routed database. For release 1.3,
+``make eco1_views`` runs the same rules on the routed ECO database and
+writes the same files into the ECO build. The repository keeps the abstract
+and the timing models in ``views/``. Release 1.3 uses the LEF of release
+1.2, which the ECO writes again unchanged, and its own timing models in
+``views/release_1_3/``. The models directly in ``views/`` stay those of
+release 1.2 and describe its layout only. The views of release 1.3 are
 listed in the next table.
 
-==================  ==================================  ===============================================
-View                File                                Content
-==================  ==================================  ===============================================
-Abstract            ``fuzhou_mmse.lef``                 outline, pins, obstruction of M1 to M8
-Timing model, SS    ``fuzhou_mmse_ss.lib``              0.63 V, 100 C, with supply pins
-Timing model, FF    ``fuzhou_mmse_ff.lib``              0.77 V, 0 C, with supply pins
-Netlist             ``fuzhou_mmse.v``                   routed netlist with scan and clock tree
-Parasitics          ``fuzhou_mmse.spef``                extracted from the routed layout
-Layout              ``fuzhou_mmse.gds``                 standard cells drawn, SRAMs as abstracts
-Constraints         ``func_GRADE_CORNER.sdc``           functional mode, one grade and corner in each file
-Constraints         ``shift_GRADE_CORNER.sdc``          scan shift mode, one grade and corner in each file
-Model constraints   ``views_g1100_ss.sdc``,             functional mode without driving cells, as the
-                    ``views_g1100_ff.sdc``              timing models were written
-==================  ==================================  ===============================================
+==================  ==========================================  ===============================================
+View                File                                        Content
+==================  ==========================================  ===============================================
+Abstract            ``views/fuzhou_mmse.lef``                   outline, pins, obstruction of M1 to M8
+Timing model, SS    ``views/release_1_3/fuzhou_mmse_ss.lib``    0.63 V, 100 C, with supply pins
+Timing model, FF    ``views/release_1_3/fuzhou_mmse_ff.lib``    0.77 V, 0 C, with supply pins
+Netlist             ``fuzhou_mmse.v``                           routed netlist with scan and clock tree
+Parasitics          ``fuzhou_mmse.spef``                        extracted from the routed layout
+Layout              ``fuzhou_mmse.gds``                         standard cells drawn, SRAMs as abstracts
+Constraints         ``func_GRADE_CORNER.sdc``                   functional mode, one grade and corner in each file
+Constraints         ``shift_GRADE_CORNER.sdc``                  scan shift mode, one grade and corner in each file
+Model constraints   ``views_g1100_ss.sdc``,                     functional mode without driving cells, as the
+                    ``views_g1100_ff.sdc``                      timing models were written
+==================  ==========================================  ===============================================
 
 GRADE is ``g1000`` for the base grade (``clk`` at 1.0 ns) and ``g1100`` for
 the 1.1 GHz grade (``clk`` at 0.909 ns), and CORNER is ``ss`` or ``ff``. The
@@ -135,9 +144,10 @@ of its own corner. The files name pins inside the macro and serve flat timing of
 routed netlist with its SPEF. ``make check_sdc_views`` times that netlist
 once with the source constraints and once with each written file, for each
 mode, grade and corner, and allows 0.5 ps between the two at every endpoint.
-On the views of run 12 each of the ten files agreed with its source within
-0.5 ps at all of its 32,805 endpoints in the functional and model files and
-47,779 in the shift files.
+On the views of run 14 (``make eco1_checks``) each of the ten files agreed
+with its source within 0.5 ps at all of its 33,064 endpoints in the
+functional and model files and 48,160 in the shift files (32,805 and 47,779
+on the views of run 12).
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model took the slow corner's
@@ -154,14 +164,17 @@ rest on that model are listed in section 9.
 the model as an instance in a top level that carries the ports straight to
 it, with the same constraints. It compares every setup, hold and output arc
 of both and allows 5 ps or 2%, whichever is larger. The results on the views
-of run 12 are given in the next table.
+of run 14 (``make eco1_checks``) are given in the next table.
 
 =======  =====  ===============  ==============================
 Corner   Arcs   Largest error    Arc
 =======  =====  ===============  ==============================
-SS       1,900  -0.89 ps         paddr[9], setup, falling
-FF       1,900  +0.99 ps         paddr[7], setup, rising
+SS       1,900  -0.85 ps         paddr[3], setup, falling
+FF       1,900  -0.51 ps         paddr[4], setup, falling
 =======  =====  ===============  ==============================
+
+On the views of release 1.2 (run 12) the largest errors were -0.89 ps at SS
+(paddr[9], setup, falling) and +0.99 ps at FF (paddr[7], setup, rising).
 
 3. Clocks and timing at the boundary
 ====================================
@@ -170,43 +183,54 @@ FF       1,900  +0.99 ps         paddr[7], setup, rising
 inside the macro and is closed there, and the models hold no arc between the
 two clocks. In the shift mode both clocks run at 100 MHz at either grade.
 The clocks are given in the next table, with the insertion delay from the pin
-to the register clock pins of the routed database of run 12, with its
+to the register clock pins of the routed database of run 14, with its
 parasitics and the functional constraints (a BUFx4 driving the pin). The
 insertion delay is the same at both grades. The delays are those of a rising edge,
 with the early derate on the least and the late derate on the largest, so
-the spread holds the derates as well as the skew of the tree. At SS they
-come from ``make clock_insertion``, which loads each corner in a session of
-its own.
+the spread holds the derates as well as the skew of the tree. They come
+from ``make clock_insertion``, which ``make eco1_reports`` runs on the ECO
+database and which loads each corner in a session of its own.
 
 =====  ================  =====  ===================  ==========  ===================  ==========
 Clock  Func              Shift  Insertion at SS      Spread SS   Insertion at FF      Spread FF
 =====  ================  =====  ===================  ==========  ===================  ==========
-clk    1.0 ns, 0.909 ns  10 ns  231.2 to 290.4 ps    59.2 ps     144.6 to 182.7 ps    38.1 ps
-pclk   5.0 ns            10 ns  63.3 to 82.9 ps      19.6 ps     39.0 to 50.1 ps      11.1 ps
+clk    1.0 ns, 0.909 ns  10 ns  230.9 to 297.6 ps    66.7 ps     144.4 to 185.1 ps    40.7 ps
+pclk   5.0 ns            10 ns  64.1 to 86.4 ps      22.3 ps     39.3 to 51.9 ps      12.6 ps
 =====  ================  =====  ===================  ==========  ===================  ==========
 
-Without the derates the spread of clk is 33.2 ps at SS and 21.8 ps at FF, and
-that of pclk 12.3 ps and 6.7 ps. Sign-off of run 12 puts the mean arrival at
-the registers at 265.0 ps for clk and 73.8 ps for pclk at SS, and at 167.2 ps
-and 44.3 ps at FF. The delay grows with the transition at the pin, as the
-models' tables give. Against release 1.1 the clk tree is about 24 ps later
-at SS and 22 to 26 ps later at FF, and the models carry that. The layout of
-release 1.2 is built for the 1.1 GHz grade, whose repair uses larger and
-faster cells, and the tree reaches more of them.
+Without the derates the spread of clk is 40.4 ps at SS and 24.3 ps at FF, and
+that of pclk 14.9 ps and 8.0 ps. Sign-off of run 14 puts the mean arrival at
+the registers at 264.8 ps for clk and 74.9 ps for pclk at SS, and at 167.1 ps
+and 45.1 ps at FF. The delay grows with the transition at the pin, as the
+models' tables give.
+
+Against release 1.2 (run 12, a mean of 265.0 ps for clk and 73.8 ps for
+pclk at SS, 167.2 ps and 44.3 ps at FF) the mean arrivals moved by 1.1 ps
+or less. The ECO builds no clock tree and connects each new clock pin to a
+leaf of its own clock group. The latest group of clk registers behind one
+clock gate is now that of COUNT_FILTER_SAT (16 registers, a mean of
+283.1 ps at SS without derates), and the spread of clk is 7.5 ps larger at
+SS and 2.6 ps larger at FF than in run 12. The models of release 1.3 carry
+these arrivals.
 
 The clock pins of the ten SRAMs are driven by the macro's own clock gates,
 one beside each SRAM, which pass an edge only after a cycle in which the
-SRAM is accessed. Their insertion delay in run 12 is 254.9 to 262.1 ps at
-SS and 154.2 to 160.1 ps at FF, 1.4 to 11.8 ps before the register mean
-(block specification, section 14.6.1); in release 1.1 it was 229.4 to
-237.4 ps and 131.9 to 140.6 ps. They lie inside the macro and need
-nothing from the top level.
+SRAM is accessed. Their insertion delay in run 14 is 254.6 to 261.8 ps at
+SS and 154.0 to 159.9 ps at FF, 1.6 to 11.9 ps before the register mean,
+which ``make ram_gates`` puts at 263.4 ps at SS and 165.9 ps at FF (254.9
+to 262.1 ps and 154.2 to 160.1 ps in run 12, block specification, section
+14.6.1). At 1.1 GHz the enables
+of the H buffer's gates keep at least 213.1 ps of setup slack at SS and
+128.8 ps of hold slack at FF, and those of the G buffer's gates 121.8 ps and
+140.5 ps. The gates lie inside the macro and need nothing from the top
+level.
 
 The models' arcs include this insertion delay. The top level's clock tree
 must reach the macro's clock pins earlier than its own registers by about
-these latencies. For the same reason most input hold arcs are positive, up to +205.9 ps at SS (h_data[120], falling) in the flat timing of run 12's
-view check, and a tree that treats the clock pin as an ordinary sink would
-need hold buffers on every input.
+these latencies. For the same reason most input hold arcs are positive,
+up to +205.9 ps at SS (h_data[120], falling) in the flat timing of the view
+check of release 1.2 (run 12), and a tree that treats the clock pin as an
+ordinary sink would need hold buffers on every input.
 
 The macro was closed to the port budgets in the next table at both grades.
 Each delay is counted from the mean clock arrival at the macro's port
@@ -214,9 +238,9 @@ registers, with a BUFx4 driving every input and 10 fF on every output. The
 uncertainty is 30 ps for setup and 10 ps for hold. The budgets are the same
 in absolute terms at 1.1 GHz, so the top level has 91 ps less for its own
 part of each core port path. At 1.1 GHz the worst input paths inside the
-macro keep +124.1 ps (h_valid), +118.0 ps (h_data), +137.6 ps (rx_valid),
-+129.4 ps (rx_data) and +223.2 ps (rx_block) of setup slack at SS (``make
-port_paths``).
+macro keep +124.1 ps (h_valid), +118.1 ps (h_data), +137.7 ps (rx_valid),
++129.4 ps (rx_data) and +223.2 ps (rx_block) of setup slack at SS in run 14
+(``make port_paths``), within 0.1 ps of release 1.2.
 
 ==============================================  =========  ===========  ============
 Ports                                           Clock      Input delay  Output delay
@@ -243,32 +267,32 @@ nets that continue them.
 4. Power
 ========
 
-The power and drop figures come from sign-off run 12 at the typical corner
+The power and drop figures come from sign-off run 14 at the typical corner
 (0.70 V, 25 C), with the activity of the testbench's sustained workload run
-at each grade's clock (28.9 us of simulated time at 1.0 GHz, 26.3 us at
+at each grade's clock (28.9 us of simulated time at 1.0 GHz, 26.4 us at
 1.1 GHz). The activity comes from a simulation without cell delays, so
 glitch power is left out. Each SRAM is counted at what its Liberty view
 gives for the workload plus the 3 mW of active power at which the
 specification's drop limit takes an SRAM. The power of one instance is
-given in the next table, with that of release 1.1 (run 10).
+given in the next table, with that of release 1.2 (run 12).
 
-======================================  ===========  ===========  ===========
-Figure                                  1.1 GHz      1.0 GHz      Release 1.1
-======================================  ===========  ===========  ===========
-Workload power                          43.60 mW     42.53 mW     41.80 mW
-SRAMs, ten                              32.62 mW     32.51 mW     32.50 mW
-of which 3 mW added to each SRAM        30.00 mW     30.00 mW     30.00 mW
-Standard cells                          10.98 mW     10.02 mW     9.29 mW
-of which the clock network              1.64 mW      1.50 mW      1.47 mW
-of which the registers                  2.56 mW      2.34 mW      2.34 mW
-of which the logic                      6.77 mW      6.18 mW      5.48 mW
-Two instances                           87.2 mW      85.1 mW      83.6 mW
-======================================  ===========  ===========  ===========
+======================================  ===========  ===========  ====================  ====================
+Figure                                  1.1 GHz      1.0 GHz      Release 1.2, 1.1 GHz  Release 1.2, 1.0 GHz
+======================================  ===========  ===========  ====================  ====================
+Workload power                          43.68 mW     42.60 mW     43.60 mW              42.53 mW
+SRAMs, ten                              32.62 mW     32.50 mW     32.62 mW              32.51 mW
+of which 3 mW added to each SRAM        30.00 mW     30.00 mW     30.00 mW              30.00 mW
+Standard cells                          11.05 mW     10.09 mW     10.98 mW              10.02 mW
+of which the clock network              1.65 mW      1.50 mW      1.64 mW               1.50 mW
+of which the registers                  2.58 mW      2.35 mW      2.56 mW               2.34 mW
+of which the logic                      6.83 mW      6.24 mW      6.77 mW               6.18 mW
+Two instances                           87.4 mW      85.2 mW      87.2 mW               85.1 mW
+======================================  ===========  ===========  ====================  ====================
 
-The goal of at most 50 mW holds at both grades. The layout of release 1.2 is
-closed at 0.909 ns with faster and larger cells and more SLVT (27.1% of
-cells against 10.1%), so its logic draws more than release 1.1's at the
-same clock, and its leakage is 1.48 mW against 1.38 mW. The SRAM clocks are
+The goal of at most 50 mW holds at both grades. The ECO adds 0.08 mW at
+1.1 GHz and 0.07 mW at 1.0 GHz to release 1.2, most of it in the logic.
+As in release 1.2, 27.1% of the cells are SLVT, and the leakage, which the
+rows above include, stays at 1.48 mW at both grades. The SRAM clocks are
 gated inside the macro, so an SRAM's clock pin draws power only in the
 cycles after it is accessed.
 
@@ -277,13 +301,18 @@ macro is fed from its M9 pins alone with ideal supplies there. The drop
 inside the macro and the share left to the modem are given in the next
 table for each grade.
 
-================================  =================  ================  ================  ================
-Figure                            VDD, 1.1 GHz       VSS, 1.1 GHz      VDD, 1.0 GHz      VSS, 1.0 GHz
-================================  =================  ================  ================  ================
-Static drop inside the macro      0.96% (6.7 mV)     0.90% (6.3 mV)    0.88% (6.1 mV)    0.89% (6.3 mV)
-Worst point                       leaf clock buffer  G buffer, bank 3  H buffer, bank 2  G buffer, bank 3
-Left for the modem's grid         2.04% (14.3 mV)    2.10% (14.7 mV)   2.12% (14.9 mV)   2.11% (14.7 mV)
-================================  =================  ================  ================  ================
+================================  =================  ================  =================  ================
+Figure                            VDD, 1.1 GHz       VSS, 1.1 GHz      VDD, 1.0 GHz       VSS, 1.0 GHz
+================================  =================  ================  =================  ================
+Static drop inside the macro      0.96% (6.7 mV)     0.90% (6.3 mV)    0.88% (6.2 mV)     0.90% (6.3 mV)
+Worst point                       leaf clock buffer  G buffer, bank 3  leaf clock buffer  G buffer, bank 3
+Left for the modem's grid         2.04% (14.3 mV)    2.10% (14.7 mV)   2.12% (14.8 mV)    2.10% (14.7 mV)
+Release 1.2, drop inside          0.96% (6.7 mV)     0.90% (6.3 mV)    0.88% (6.1 mV)     0.89% (6.3 mV)
+================================  =================  ================  =================  ================
+
+The drop is within 0.01% of release 1.2's on every rail. At 1.0 GHz the
+worst VDD point is now the leaf clock buffer that is worst at 1.1 GHz,
+where release 1.2 had it in bank 2 of the H buffer.
 
 The limit of 3% on each rail is divided between the levels, because their
 drops add. The modem's grid must deliver the supply to the macro's M9 pins
@@ -334,6 +363,32 @@ The APB slave has no wait states. Every access completes whatever the state
 of the core, and an access never hangs. Section 6 of the interface
 specification gives each case.
 
+6.1 Registers seen by software
+------------------------------
+
+Release 1.3 adds a count of clipped filter estimates and a sticky error bit
+for the same event, and changes the identifier. The register map is given in
+section 7 of the interface specification, and the registers that differ
+between the revisions are given in the next table.
+
+=======  ================  ==============  ==================================  ===============================
+Offset   Register          Field           Release 1.3                         Releases 1.0 to 1.2
+=======  ================  ==============  ==================================  ===============================
+0x000    ID                [31:0]          0x464D0002                          0x464D0001
+0x010    ERRORS            [6] filter_sat  sticky, reset 0                     reads 0
+0x02C    COUNT_FILTER_SAT  [15:0]          clipped estimates written, reset 0  not mapped, an access gives
+                                                                               ``pslverr``
+=======  ================  ==============  ==================================  ===============================
+
+COUNT_FILTER_SAT and ERRORS[6] record the same event, the last row written
+of an estimate in which saturation clipped a stored value of the filter
+computation (block specification, sections 4 and 9.1). The counter
+saturates at 0xFFFF. Both are cleared by CLEAR and by a core reset, and the
+core keeps them through an APB reset, as it does the other counters and
+error bits. Software that serves more than one release should read ID
+first, because an access to 0x02C gives ``pslverr`` on releases 1.0 to 1.2.
+Every other register behaves as in release 1.2.
+
 7. Scan
 =======
 
@@ -351,19 +406,19 @@ at every flip-flop of a chain. Repair also left inverters on the scan path
 of every chain, some of them shared with the logic. A bit that enters at
 ``scan_in[i]`` is inverted once at each flip-flop and once at each inverter,
 and a chain inverts from pin to pin when that count is odd. The scan check
-traced the chains in the routed netlist of run 12 and shifted a pattern
-through every chain at 10 ns. The chains of run 12 are given in the next
+traced the chains in the routed netlist of run 14 and shifted a pattern
+through every chain at 10 ns. The chains of run 14 are given in the next
 table, with the inverters on each scan path outside the flip-flops.
 
 =====  =====  ==========  =========  =================
 Chain  Clock  Flip-flops  Inverters  scan_out inverted
 =====  =====  ==========  =========  =================
 0      clk    483         0          yes
-1      clk    482         4          no
+1      clk    505         4          yes
 2      clk    483         4          yes
 3      clk    483         18         yes
 4      clk    482         10         no
-5      clk    482         4          no
+5      clk    488         4          no
 6      clk    483         4          yes
 7      clk    482         22         no
 8      clk    483         48         yes
@@ -372,22 +427,28 @@ Chain  Clock  Flip-flops  Inverters  scan_out inverted
 11     clk    483         2          yes
 12     clk    482         22         no
 13     clk    482         10         no
-14     clk    483         4          yes
-15     pclk   141         2          yes
+14     clk    497         4          yes
+15     pclk   158         2          no
 =====  =====  ==========  =========  =================
 
 A rebuild of the layout can change the inverters, so the test patterns take
 the inversion of each stage from the routed netlist that is handed over.
-Against release 1.1 the inverters changed on every chain but 0 and 15, and
-each chain inverts from pin to pin as it did.
+The 60 flip-flops that release 1.3 adds join the chains next to flip-flops
+of their own module. Against release 1.2 (run 12) chain 1 grew by 23
+flip-flops, chain 5 by 6, chain 14 by 14 and chain 15 by 17, and the other
+chains kept their lengths. Every chain has as many inverters as in release
+1.2. Chains 1 and 15 gained an odd number of flip-flops, so their inversion
+from pin to pin changed. ``scan_out[1]`` is now inverted and
+``scan_out[15]`` is not, and patterns written for release 1.2 must be
+adjusted for both.
 
 ``scan_en`` is 1 in the shift mode and must be 0 in the functional mode,
 whose constraints hold it at 0. It also opens every clock gate, the SRAMs'
 included, so that shift runs the SRAM clocks as release 1.0 did. In the
 shift mode it is timed as an input of ``clk`` with the port budget of 3 ns
-at 10 ns, to the 7,379 scan enables and the 108 clock gate test enables
-(7,487 endpoints). ``make scan_enable`` gives the slack of these paths and
-the transitions on the routed database of run 12 with sign-off's parasitics
+at 10 ns, to the 7,439 scan enables and the 109 clock gate test enables
+(7,548 endpoints). ``make scan_enable`` gives the slack of these paths and
+the transitions on the routed database of run 14 with sign-off's parasitics
 and the shift constraints, each corner in a session of its own, in the next
 table. The shift mode is the same at both grades but for the crossing
 bound, which no ``scan_en`` path meets.
@@ -395,23 +456,22 @@ bound, which no ``scan_en`` path meets.
 ===========================================  =============  =============
 Figure                                       SS             FF
 ===========================================  =============  =============
-Worst setup slack                            +6,596 ps      +6,725 ps
-Worst hold slack                             +51.0 ps       +32.3 ps
+Worst setup slack                            +6,596 ps      +6,726 ps
+Worst hold slack                             +51.6 ps       +33.1 ps
 Worst transition at a scan enable            104.2 ps       62.4 ps
 Worst transition at a clock gate enable      114.7 ps       76.7 ps
 ===========================================  =============  =============
 
-On the release 1.1 database (run 10) the same report gives +6,571 and
-+6,721 ps of setup, +63.6 and +40.7 ps of hold, and transitions of 129.8 and
-70.6 ps at a scan enable and 113.2 and 72.3 ps at a clock gate enable.
+On the release 1.2 database (run 12) the same report gave +6,596 and
++6,725 ps of setup and +51.0 and +32.3 ps of hold, with the same
+transitions.
 
 The worst setup path ends at the test enable of the sequencer's state gate
-at SS and of an H SRAM's clock gate at FF, and the worst hold path at a
-register of the H buffer at SS and of the filter engine at FF. The
-transitions stay under the library limit of 320 ps. The top level can
-therefore drive ``scan_en`` up to about 6.5 ns later than its 3 ns budget at
+at both corners, and the worst hold path at a register of the H buffer at
+SS and of the filter engine at FF. The transitions stay under the library
+limit of 320 ps. The top level can therefore drive ``scan_en`` up to about 6.5 ns later than its 3 ns budget at
 SS, and change it as early as the clock arrival at the macro's registers (a
-minimum input delay of 0) with 32.3 ps of hold slack left at FF.
+minimum input delay of 0) with 33.1 ps of hold slack left at FF.
 
 8. Latency and throughput
 =========================
@@ -429,13 +489,15 @@ Offset   Register         Value  Meaning
 0x03C    LANES            3      complex lanes of the filter engine
 =======  ===============  =====  ======================================================
 
-In the testbench's workload run of sign-off run 12, with H offered every cycle,
+Release 1.3 keeps the latencies and cycle counts of release 1.2. In the
+testbench's workload run of sign-off run 14, with H offered every cycle,
 the 273 estimates of a slot take 18,630 cycles from the first column
 accepted to the last row written, at both grades: 18.6 us at 1.0 GHz and
-16.9 us at 1.1 GHz. The vector rate is 125 M vectors a second at 1.0 GHz and
-137.5 M at 1.1 GHz. The vector link takes one vector every 8
-cycles, and each output is offered 13 cycles after its vector is accepted when
-the output link is free. While a vector waits for a pending estimate,
+16.9 us at 1.1 GHz. The whole workload run takes 28,918.7 ns of simulated
+time at 1.0 GHz and 26,358.7 ns at 1.1 GHz. The vector rate is 125 M
+vectors a second at 1.0 GHz and 137.5 M at 1.1 GHz. The vector link takes
+one vector every 8 cycles, and each output is offered 13 cycles after its
+vector is accepted when the output link is free. While a vector waits for a pending estimate,
 ``rx_ready`` is 0, which holds back the vectors of every block behind it.
 
 9. Figures that are estimates
