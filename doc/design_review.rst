@@ -272,7 +272,7 @@ runs are named by their ``+test`` argument.
        check. Every file that a check of release 1.2 reads or writes stays
        as it is.
      - sign-off of all four configurations in one ``make signoff``, with the
-       ECO's own stage table, stage slack report and views
+       ECO's own stage table, stage slack report and views (runs 14 and 15)
    * - F2
      - Release 1.3: the update of the routed database places, repairs and
        globally routes the new cells but builds no tree. New scan enables
@@ -288,8 +288,9 @@ runs are named by their ``+test`` argument.
        leaf of the ``scan_en`` tree. Before detailed routing it checks the
        skew of the new sinks and the loads of the port net.
      - the ECO stage's check of the new sinks' skew and of the ``scan_en``
-       port net's loads before detailed routing, the clock insertion report
-       and the routed floorplan check on the ECO database
+       port net's loads before detailed routing, each seen to fail on a bad
+       input, the clock insertion report and the routed floorplan check on
+       the ECO database (run 14 record, section 3)
    * - F3
      - Release 1.3: the phase-to-context map moves at the end of slot 67,
        while eight operations issued in phase 0 are written after it
@@ -303,7 +304,7 @@ runs are named by their ``+test`` argument.
        lane already carries to its write (block specification, section 9.6).
      - bench case with a clip only in a late phase-0 operation (v3.2 of
        block X) while the next block takes the other context, against the
-       model
+       model (run ``latency``, runs 14 and 15)
    * - F4
      - Release 1.3: F_2[3], the last operation of a block, is written at the
        end of cycle 128, and its flag reaches the context at the end of 129,
@@ -314,7 +315,8 @@ runs are named by their ``+test`` argument.
        handshake, together with the lanes' flags of that cycle for the same
        context.
      - bench case whose only clipped value is F_2[3], with and without a
-       stall of the G buffer, against the model
+       stall of the G buffer, against the model (run ``latency``, runs 14
+       and 15)
    * - F5
      - Release 1.3: the ECO's synthesis can follow the base synthesis only
        through a file of choices that the base run writes, and the synthesis
@@ -353,4 +355,6 @@ runs are named by their ``+test`` argument.
      - Only the I part of those operations counts (block specification,
        section 9.1).
      - the bench against the model on the workload and on the channel set
-       of the accuracy test
+       of the accuracy test, runs 14 and 15; a clip of the Q part alone was
+       found in no channel searched, so that case is not exercised (run 14
+       record, section 5)
