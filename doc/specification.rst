@@ -1152,7 +1152,8 @@ its routed utilization is 56.34% with 52,012 placed cells.
 Release 1.3 is made as an ECO on the routed database of release 1.2. Cells
 and wires that still serve keep their places, and the outline, the SRAM row
 with its clock gates, the pins, the grid and the abstract are unchanged. The
-new cells are placed among the old ones.
+new cells are placed among the old ones. The ECO layout (run 14) has 52,587
+placed cells and a routed utilization of 56.50%, against 52,012 and 56.34%.
 
 14.1 Outline
 ------------

@@ -40,6 +40,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 13   release 1.2, fresh clone        sign-off   +51.1   0        +2.5  0         0    7,754  56.34%  52,012
 14a  ECO of 1.3, update aim 5 ps     ECO        +7.9    0        +5.3  0         0    7,813  n/a     52,516
 14   ECO of 1.3, update aim 45 ps    sign-off   +52.8   0        +2.4  0         0    7,817  56.50%  52,587
+15   release 1.3, fresh clone        sign-off   +52.8   0        +2.4  0         0    7,817  56.50%  52,587
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -54,7 +55,9 @@ release bars in both configurations. Run 14 is the ECO of release 1.3 on
 the routed database of run 12, signed off at both grades (its WNS is that of
 the 1.1 GHz grade, +143.8 ps at 1.0 GHz); 14a is the same ECO with the
 update's repair aimed at 5 ps, judged after the ECO stage on the flow's own
-timing.
+timing. Run 15 rebuilt runs 13 and 14 byte for byte from a fresh clone,
+passed sign-off in all four configurations and the release bars in both ECO
+configurations.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

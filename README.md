@@ -30,9 +30,16 @@ eco1 eco1_gds eco1_views`) take the base layout to the patched design. Two
 sign-off configurations judge the ECO database, `signoff/fuzhou_mmse_eco1.toml`
 at 1.0 GHz and `signoff/fuzhou_mmse_eco1_g1100.toml` at 1.1 GHz, with a
 frozen table whose start is the routed DEF of release 1.2. Release 1.3 is
-not made yet: its release run from a fresh clone is under way, and the
-figures below come from run 14 (commit b480383, the recording sign-off of
-both ECO configurations, each SIGNOFF PASS with 30 checks passed).
+the commit that adds the record of run 15 (`runs/r15_release.rst`), and its
+figures come from run 15, made from a fresh clone of commit 87f2a07 with an
+empty build folder: `make signoff` gave SIGNOFF PASS in all four
+configurations with every own check passing, `signoff run ... --release`
+gave SIGNOFF PASS in both ECO configurations with nothing open, and `make
+views eco1_views` found the views up to date. Run 15 rebuilt the routed
+databases of run 13 (release 1.2) and run 14 (the ECO) byte for byte, so
+the figures of run 14 below and in the documents are those of the release.
+Later commits up to the release commit change documents and run records
+only.
 
 | Figure (run 14 against run 12) | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -55,7 +62,7 @@ cells in red.
 
 ![ECO layout](doc/layout_release_1_3.png)
 
-Release 1.2 adds the 1.1 GHz grade: the same function, cycle counts,
+Release 1.2 is commit 5f5ef19. It adds the 1.1 GHz grade: the same function, cycle counts,
 outline, pins and power goal, with `clk` signed off at 0.909 ns, while the
 same layout stays signed off at 1.0 ns. It is the commit that adds the
 record of run 13 (`runs/r13_release.rst`), and its figures come from run
@@ -88,34 +95,36 @@ views serve each grade.
 ## Targets and results
 
 The table compares the targets of the requirements with the figures of
-release 1.2 at both grades (run 12 in `runs/`, rebuilt by the release run
-13), made with the RTL, flow and constraints of commit 4ed37c9 (the checks
-of 85f75c7), and gives release 1.1 (run 10) beside them. Slacks
+release 1.3 at 1.1 GHz (run 14, made with the patches and ECO flow of
+commit b480383 and rebuilt by the release run 15) and of release 1.2 at
+both grades (run 12 in `runs/`, rebuilt by the release run 13), made with
+the RTL, flow and constraints of commit 4ed37c9 (the checks of 85f75c7),
+and gives release 1.1 (run 10) beside them. Slacks
 and power are sign-off's; figures that rest on the typical-only SRAM model
 are estimates.
 
-| Target | Limit | 1.1 GHz grade (run 12) | 1.0 GHz grade (run 12) | Release 1.1 (run 10) | Status |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.909 ns / 1.0 ns | setup slack +51.1 ps | +142.1 ps | +37.6 ps at 1.0 ns | met |
-| Hold, SS / TT / FF, both modes | >= 0 | +19.2 / +10.5 / +2.5 ps | same layout, same | +17.9 / +9.3 / +3.9 ps | met |
-| Scan shift, both clocks | 100 MHz | setup +733.5 ps, hold +2.5 ps | +824.5 ps, +2.5 ps | +818 ps, +3.9 ps | met |
-| scan_en in shift, 3 ns budget | >= 0 | setup +6,596 ps, hold +32.3 ps | same | +6,571 ps, +40.7 ps | met |
-| Utilization of the routed core | 56% | 56.34% | same | 56.07% | met |
-| Die area (goal) | at most 40,450 um2 | 39,893 um2 (244.62 x 163.08 um) | same | same | met |
-| Aspect ratio | 1.5 : 1 (1.485 to 1.515) | 1.500 | same | 1.500 | met |
-| Placed cells | about 50,000 | 52,012 (47,226 synthesized, 360 hold buffers) | same | 51,359 | met within 5% |
-| SLVT share | at most 35% of cells | 27.1% | same | 10.1% | met |
-| Static IR drop, each rail | at most 3% | VDD 0.96%, VSS 0.90% (estimate) | 0.88%, 0.89% | 0.88%, 0.89% | met |
-| Power, workload at TT (goal) | at most 50 mW | 43.60 mW (estimate) | 42.53 mW | 41.80 mW | met |
-| of it SRAMs, Liberty view and 3 mW each | | 32.62 mW | 32.51 mW | 32.50 mW | recorded |
-| of it standard cells | | 10.98 mW (clock 1.64, registers 2.56, logic 6.77) | 10.02 mW | 9.29 mW | recorded |
-| Filter latency | at most 160 cycles | 130 (register), 131 at the ports | same | same | met |
-| Apply latency | at most 24 cycles | 13 | 13 | 13 | met |
-| Slot of 273 blocks | at most 50 us | 18,630 cycles (16.9 us) | 18.6 us | 18.6 us | met |
-| Vector interval | at most 8 cycles | 8.000 (137.5 M/s) | 8.000 (125 M/s) | 8.000 | met |
-| Stage balance after routing | all > 0, spread <= 250 ps | 55.9 to 144.2 ps, spread 88.4 ps | 146.9 to 235.2 ps | 32.0 to 226.7 ps at 1.0 ns | met |
-| Model accuracy, 256-QAM, 30 dB | pass figure 95.0% | 95.07% of decisions equal to double precision | same model | same | met |
-| Mutants, all / control | 85% / 70% | 93.3% / 95% | same RTL | same | met |
+| Target | Limit | Release 1.3, 1.1 GHz (run 14) | 1.1 GHz grade (run 12) | 1.0 GHz grade (run 12) | Release 1.1 (run 10) | Status |
+|---|---| --- |---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 0.909 ns / 1.0 ns | +52.8 ps (+143.8 ps at 1.0 ns) | setup slack +51.1 ps | +142.1 ps | +37.6 ps at 1.0 ns | met |
+| Hold, SS / TT / FF, both modes | >= 0 | +18.7 / +9.2 / +2.4 ps | +19.2 / +10.5 / +2.5 ps | same layout, same | +17.9 / +9.3 / +3.9 ps | met |
+| Scan shift, both clocks | 100 MHz | setup +730.8 ps, hold +2.4 ps | setup +733.5 ps, hold +2.5 ps | +824.5 ps, +2.5 ps | +818 ps, +3.9 ps | met |
+| scan_en in shift, 3 ns budget | >= 0 | setup +6,596 ps, hold +33.1 ps | setup +6,596 ps, hold +32.3 ps | same | +6,571 ps, +40.7 ps | met |
+| Utilization of the routed core | 56% | 56.50% | 56.34% | same | 56.07% | met |
+| Die area (goal) | at most 40,450 um2 | same | 39,893 um2 (244.62 x 163.08 um) | same | same | met |
+| Aspect ratio | 1.5 : 1 (1.485 to 1.515) | 1.500 | 1.500 | same | 1.500 | met |
+| Placed cells | about 50,000 | 52,587 (47,623 synthesized, 359 hold buffers) | 52,012 (47,226 synthesized, 360 hold buffers) | same | 51,359 | met within 5% |
+| SLVT share | at most 35% of cells | 27.1% | 27.1% | same | 10.1% | met |
+| Static IR drop, each rail | at most 3% | VDD 0.96%, VSS 0.90% (estimate) | VDD 0.96%, VSS 0.90% (estimate) | 0.88%, 0.89% | 0.88%, 0.89% | met |
+| Power, workload at TT (goal) | at most 50 mW | 43.68 mW (42.60 mW at 1.0 GHz, estimate) | 43.60 mW (estimate) | 42.53 mW | 41.80 mW | met |
+| of it SRAMs, Liberty view and 3 mW each | | 32.62 mW | 32.62 mW | 32.51 mW | 32.50 mW | recorded |
+| of it standard cells | | 11.05 mW | 10.98 mW (clock 1.64, registers 2.56, logic 6.77) | 10.02 mW | 9.29 mW | recorded |
+| Filter latency | at most 160 cycles | 130 (register), 131 at the ports | 130 (register), 131 at the ports | same | same | met |
+| Apply latency | at most 24 cycles | 13 | 13 | 13 | 13 | met |
+| Slot of 273 blocks | at most 50 us | 18,630 cycles (16.9 us) | 18,630 cycles (16.9 us) | 18.6 us | 18.6 us | met |
+| Vector interval | at most 8 cycles | 8.000 (137.5 M/s) | 8.000 (137.5 M/s) | 8.000 (125 M/s) | 8.000 | met |
+| Stage balance after routing | all > 0, spread <= 250 ps | 46.3 to 144.2 ps, spread 98.0 ps | 55.9 to 144.2 ps, spread 88.4 ps | 146.9 to 235.2 ps | 32.0 to 226.7 ps at 1.0 ns | met |
+| Model accuracy, 256-QAM, 30 dB | pass figure 95.0% | 95.07% with the patched model | 95.07% of decisions equal to double precision | same model | same | met |
+| Mutants, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 95% | same RTL | same | met |
 
 What each lever of the closure at 0.909 ns gained, and the trace of the
 hold buffers on the SRAM write data, are in run 12's record (sections 3
@@ -123,9 +132,10 @@ and 2).
 
 ## Status
 
-Release 1.3, run 14: both ECO configurations gave SIGNOFF PASS with 30
-checks passed and 4 not applicable (antenna, levels, faults and record,
-which wrote the figures). The frozen check kept ports, pins, pin order and
+Release 1.3, runs 14 and 15: both ECO configurations gave SIGNOFF PASS,
+with 31 checks passed and 3 not applicable (antenna, levels, and faults,
+since the ECO lists no planted fault of its own) in the release run 15, and
+passed again under the release bars. The frozen check kept ports, pins, pin order and
 outline, and the ECO's goals on cells and nets held. The ECO's own checks
 passed on its database: the stage check against the stage table of release
 1.3 (`doc/stage_slack_release_1_3.rst`), the routed floorplan and scan
@@ -133,9 +143,7 @@ targets, the scan shift through all 16 chains, the reset simulation on the
 patched RTL and the ECO's routed netlist, the timing models against flat
 timing and the written constraint views against their sources. The update
 stage's checks of the new sinks and of the `scan_en` port net passed, and
-each was seen to fail on a bad input. Open for release 1.3: its release run
-from a fresh clone (`make signoff` in all four configurations and
-`--release` in the two ECO configurations). Known limits of the ECO: it
+each was seen to fail on a bad input. Known limits of the ECO: it
 added 711 cells against an expected 150 to 300, a clip of the Q part alone
 of a divisor or gain operation was found in no channel, so the bench does
 not exercise that case of the rule, the draw of mutants placed none in the
