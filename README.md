@@ -149,7 +149,7 @@ of a divisor or gain operation was found in no channel, so the bench does
 not exercise that case of the rule, the draw of mutants placed none in the
 new logic, the new counter's registers are the latest group behind a clock
 gate (spread of group means 21.9 ps against 14.3 ps), and chain 1 holds 505
-flip-flops against 483 before.
+flip-flops against 482 before.
 
 Release 1.2: the release run of the complete sign-off command gave SIGNOFF PASS
 in each configuration with 31 checks passed (the lock, timing in both modes
