@@ -37,6 +37,11 @@ of the 16-bit formats that section 15.3 describes. It is made as an ECO on
 the routed layout of release 1.2 and changes no cycle count, word format,
 G buffer content or port.
 
+Release 1.4 adds a derivative with the function and ports of release 1.3 in
+a portrait outline, for a modem floorplan in which the detector sits between
+the FFT buffer and channel estimator to its south and the demapper to its
+north (section 16). Release 1.3 keeps its layouts.
+
 The block holds about 50,000 placed standard cells and ten ``fakeram_256x128``
 SRAMs: five for the H buffer and five for the G buffer. Ports and registers
 are specified in the interface specification, which is the reference for
@@ -1659,3 +1664,175 @@ regression bar taken from that result, so that a change to the arithmetic
 that costs agreement fails the bench, and it derives from no stated
 requirement. The arithmetic is specified bit-exact against the model
 (sections 3 to 6), and no accuracy against double precision is specified.
+
+
+16. Portrait derivative
+=======================
+
+The portrait derivative has the function of release 1.3 bit for bit and
+cycle for cycle, with the same ports, registers, constraints and bench, in
+an outline of 1:1.5 turned upright. The data flow from south to north: the H
+link and the received vectors enter at the south edge, and the equalized
+output leaves at the north edge. It is synthesized afresh from the release
+1.3 sources with the base synthesis script and settings, and its top module
+stays ``fuzhou_mmse``. Its netlist therefore differs from that of release
+1.3, and its views carry the name ``fuzhou_mmse_portrait`` (integration
+notes). Two configurations judge the one layout, at 1.0 ns and at 0.909 ns,
+against every limit of the grade, with the aspect taken as height over width
+(1.485 to 1.515) and the die area at most 40,450 um2. Figures in this section
+come from run 16 (runs table) unless another source is named.
+
+16.1 Outline
+------------
+
+The outline was sized from the first synthesis of the derivative, with the
+growth from synthesis to the routed design that the release 1.3 ECO showed
+(run 14, 7,818 um2 of routed standard cells for 6,471.6 um2 synthesized). The
+synthesized netlist holds 47,662 cells, of which 7,439 are registers and ten
+are SRAMs. The estimate is given in the next table.
+
+=====================================  =============  ==========================================
+Item                                   Area (um2)     Basis
+=====================================  =============  ==========================================
+Synthesized standard cells             6,465.7        47,652 cells
+Standard cells on the routed design    7,810.9        growth of 1.208 from run 14
+Taps and end caps                      183.0          run 14
+SRAMs                                  14,044.8       10 of 16.72 x 84 um
+Total on the routed design             22,038.7
+Core at 56%                            39,354.8
+=====================================  =============  ==========================================
+
+The die is kept at exactly 1.5:1 upright with margins of 1.08 um. In whole
+rows (0.27 um) and sites (0.054 um) this needs a row count of 1 modulo 3,
+with (10 n - 40) / 3 sites. Of those row counts, 901 comes nearest to the
+estimate, 0.19% under it, as the next table gives.
+
+=====================  =====================================  ==================
+Outline                Size                                   Area (um2)
+=====================  =====================================  ==================
+Core                   161.46 x 243.27 um (2,990 sites,       39,278.4
+                       901 rows)
+Die                    163.62 x 245.43 um, aspect 1.500       40,157.3
+=====================  =====================================  ==================
+
+The die is 0.66% larger than that of releases 1.2 and 1.3 (39,892.6 um2),
+within the limit of 40,450 um2. The routed design of run 16 holds 52,428
+placed cells (7,770.6 um2) and fills 56.0% of the core.
+
+16.2 SRAM rows
+--------------
+
+A row of the base's five pairs (217.2 um) is wider than the core, so the ten
+SRAMs stand in two rows of five, flush with the east edge of the core: the H
+buffer along the south edge beside the H pins and the G buffer along the
+north edge beside the output pins. Each row is one single SRAM behind a
+channel of its own, then two pairs back to back around their channels, and
+is 113.6 um wide. The SRAMs keep their pin edges vertical, since their pins
+are M4 shapes on the long edge, reached along the horizontal M4 tracks. Each
+is oriented so that its pin edge faces a channel and its read data (the
+lowest 36.6 um of the pin edge in R0) face the logic band: MX and R180 in
+the south row, R0 and MY in the north row. The address, enables and clock
+pins then lie at the outer end of each channel. The places are given in the
+next table, with x as the west edge in die coordinates.
+
+========  ===========  ===========  ========================  ============
+SRAM      x (um)       y (um)       Buffer and bank           Orientation
+========  ===========  ===========  ========================  ============
+H0        58.94        1.08         H buffer, bank 0          MX
+H1        75.66        1.08         H buffer, bank 1          R180
+H2        102.38       1.08         H buffer, bank 2          MX
+H3        119.10       1.08         H buffer, bank 3          R180
+H4        145.82       1.08         H buffer, bank 4          MX
+G0        58.94        160.32       G buffer, bank 0          R0
+G1        75.66        160.32       G buffer, bank 1          MY
+G2        102.38       160.32       G buffer, bank 2          R0
+G3        119.10       160.32       G buffer, bank 3          MY
+G4        145.82       160.32       G buffer, bank 4          R0
+========  ===========  ===========  ========================  ============
+
+The channels lie at x = 48.94 to 58.94, 92.38 to 102.38 and 135.82 to
+145.82 um in both rows. The pins of an SRAM in R0 or MY lie on M4 tracks only
+when its y is a whole number of M4 pitches (0.048 um), so the north row
+stands 0.03 um below the top of the core. Each SRAM's clock gate is fixed in
+the channel row that holds the SRAM's clock pin, at the south end of the
+south channels and the north end of the north channels, as in section
+14.6.1. A soft placement blockage keeps the global placer out of each
+channel.
+
+16.3 Logic regions
+------------------
+
+Rows start 2.16 um from the SRAMs along the band and 1.08 um beside them.
+The logic has three regions, given in the next table.
+
+=================  ==============================  ==========  =========================================
+Region             Extent (um)                     Area (um2)  Logic
+=================  ==============================  ==========  =========================================
+South strip        x 1.08 to 47.86, y 1.08 to      4,031       H port and its skid buffer, vector port
+                   87.24                                       registers, at the south pins
+Band               x 1.08 to 162.54, y 87.24 to    11,451      sequencer above the H buffer, filter
+                   158.16                                      engine, apply unit below the G buffer
+North strip        x 1.08 to 47.86, y 158.16 to    4,033       output registers and skid buffer, at the
+                   244.35                                      north pins
+=================  ==============================  ==========  =========================================
+
+The H read, the G write and the G read each cross one channel's depth, as in
+the base. A received vector crosses about 200 um from the south strip to the
+apply unit (about 240 um in the base). The band holds its cells more densely
+than the base's band, so routing congestion and the broadcast stages E2 and
+E9 were judged at placement and global route (run 16 record).
+
+16.4 Pins
+---------
+
+Every port stays registered at the macro edge, so the south and north pins
+stand in the strips beside the SRAM rows and not in front of them, where
+they would lie at least 86 um from their first register. The pins are laid
+out by the derivative's pin script from the outline and the ports found in
+the netlist: each run takes its buses in bit order, spread evenly over its
+span and alternating between its two layers, and an M5 pin keeps clear of
+the M5 supply straps. The pins by edge are given in the next table.
+
+=====  ================================================  =====  ========  ==========================
+Edge   Ports, in order from west or south                Pins   Layers    Span (um)
+=====  ================================================  =====  ========  ==========================
+South  ``rx_block``, ``rx_data``, ``rx_valid``,          237    M5, M7    x from 2.17 to 47.87
+       ``rx_ready``, ``h_valid``, ``h_ready``,
+       ``h_data``
+North  ``eq_valid``, ``eq_ready``, ``eq_data``           162    M5, M7    x from 2.22 to 47.82
+West   scan pairs of chains 0 to 14; clocks, resets,     118    M4, M6    y from 9.04 to 236.37
+       APB, ``scan_en`` and chain 15's pair
+East   none                                              0
+=====  ================================================  =====  ========  ==========================
+
+On the west edge the scan pairs of the 15 core chains stand every 16.22 um
+from y = 9.0 um, chain 0 at the south, since each chain takes a stripe of
+flip-flops in the order of its pins (section 14.5). The other 88 pins stand
+0.7 um apart from y = 92.27 to 161.17 um, beside the band, and step over the
+scan pairs that lie there. ``pclk`` and ``presetn`` are at 93.66 and
+94.35 um, ``scan_en`` at 159.76 um, ``rst_n`` at 160.48 um and ``clk`` at
+161.17 um.
+
+16.5 Power grid and clock
+-------------------------
+
+The supply mesh of section 14.4 is laid on the new outline with the same
+layers, widths, pitches and vias, and its M5 straps cross both SRAM rows and
+join their M4 supply bars. ``clk`` enters on the west edge, and its tree is
+built with the settings of section 14.6 from that pin. It balances the
+registers of the whole core with the SRAM clock gates of both rows, which
+the tree reaches early by the gate's delay as in the base.
+
+16.6 Register stages
+--------------------
+
+The derivative keeps the register stages of release 1.3, and its floorplan
+adds the H write from the skid buffer entries in the south strip to the
+pins of the H buffer SRAMs, up to about 100 um across the strip and the row
+plus the depth of a channel. Its stage table, "Fuzhou-MMSE register stages
+of the portrait" (section 1.3), budgets that stage H1 with the window of the
+row address stage A2, 509 to 709 ps at the 909 ps period, since both cross
+to the address and enable pins of an SRAM row. Every stage must have
+positive slack at SS after routing, and the loosest must be within 250 ps of
+the tightest.
+
