@@ -505,3 +505,9 @@ eco1_accuracy: $(ECO_SRC)/applied
 eco1_function: $(ECO_SRC)/applied
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_function_eco1
 	$(ECO_GRADE) --only lock,design,bench --out build/signoff_function_eco1_g1100
+
+# ------------------------------------------------------------------------------
+# Portrait derivative of release 1.4
+# ------------------------------------------------------------------------------
+
+include flow/portrait.mk

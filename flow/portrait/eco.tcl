@@ -1,0 +1,7 @@
+# ==============================================================================
+# eco.tcl : portrait repair on extracted parasitics, as in the base
+# ==============================================================================
+
+# The stage reads nothing of the outline, so the base's script runs on the
+# derivative's build folder as it is
+source flow/eco.tcl

@@ -1,0 +1,7 @@
+# ==============================================================================
+# route.tcl : portrait global and detailed routing and fill, as in the base
+# ==============================================================================
+
+# The stage reads nothing of the outline, so the base's script runs on the
+# derivative's build folder as it is
+source flow/route.tcl
