@@ -20,7 +20,9 @@ layout, was reviewed against the implemented design of release 1.1, and its
 findings are S1 to S7. The change of release 1.3, a count of clipped filter
 estimates made as an ECO on the routed database of release 1.2, was reviewed
 against the released design of release 1.2 before any flow run, and its
-findings are F1 to F8. Every finding is kept here with its fix and the test
+findings are F1 to F8. The portrait derivative of release 1.4 was reviewed
+against the requirements and its plan, with the SRAM and technology
+abstracts and no flow run, and its findings are Q1 to Q5. Every finding is kept here with its fix and the test
 or run that covers it.
 
 The following budgets were recomputed and found to close: 136 complex
@@ -358,3 +360,63 @@ runs are named by their ``+test`` argument.
        of the accuracy test, runs 14 and 15; a clip of the Q part alone was
        found in no channel searched, so that case is not exercised (run 14
        record, section 5)
+   * - Q1
+     - Release 1.4: several stage scripts of release 1.2 hold the base's
+       geometry (the apply front end at the heads of the G channels, the
+       tree from a north-edge ``clk`` pin). Sharing those stages with the
+       derivative through settings moves values out of files that the ECO
+       rule freezes, and only the routed DEF comparison of ``make signoff``,
+       outside CI, would see a moved base cell. The ECO of release 1.3 would
+       then run on another base database against its own cells-moved and
+       nets-rerouted targets.
+     - serious
+     - Every file that the base or the ECO reads stays as release 1.3 has
+       it. The derivative has stage scripts of its own, which source the
+       base's unchanged scripts where a stage holds no geometry. A CI step
+       holds every build input of release 1.3 and the base's placed database
+       to checksums taken from that release's commit and its build.
+     - CI step ``frozen``, seen to fail on a changed frozen file (run 16
+       record), and the routed DEF comparison of the release run (run 17)
+   * - Q2
+     - Release 1.4: with the H row flush along the south edge and the H port
+       above it, every south pin would lie at least 86 um from the H port,
+       against the rule that every port is registered at the macro edge. At
+       0.909 ns the H inputs have 479 ps inside the block, release 1.2 left
+       ``h_valid`` +31 ps with short wires, and 86 um of wire with a
+       repeater costs 30 to 40 ps at SS.
+     - serious
+     - The south and north pins stand in the logic strips beside the SRAM
+       rows, with the port registers and skid buffers at the edge there, and
+       the H write from the strip to the H channels is budgeted as stage H1
+       (block specification, section 16.6).
+     - the port paths report and the port budgets of sign-off at 0.909 ns on
+       the derivative, and the stage report with H1, runs 16 and 17
+   * - Q3
+     - Release 1.4: the plan said that the derivative costs no more die than
+       the base, but the portrait at 56% takes about 40,250 um2 against
+       39,893 um2, about 0.7% more, within the limit of 40,450 um2.
+     - minor
+     - The plan and the specification say that the derivative keeps within
+       the base's limit (block specification, section 16.1).
+     - the die area goal in both derivative configurations, runs 16 and 17
+   * - Q4
+     - Release 1.4: a pin file taken from a placer run and frozen is not laid
+       out from the data flow and goes stale when the first synthesis moves
+       the outline.
+     - minor
+     - The derivative's pin script lays each bus out in bit order along its
+       strip, finding the ports by query and deriving the positions from the
+       outline.
+     - the derivative's floorplan check (pin sides, layers and bit order),
+       in CI and on the routed database
+   * - Q5
+     - Release 1.4: the derivative is synthesized afresh, so its cells and
+       its SS and FF timing models differ from release 1.3's under the same
+       module name and ID, and views of the same name could be mixed.
+     - minor
+     - The top module keeps its name, since ports and function are those of
+       release 1.3, and the derivative's views stand in a folder of their
+       own with library and file names that carry the derivative's name.
+     - ``[[rebuilt]]`` of the derivative's views in both derivative
+       configurations, and the integration notes, section 10
+
