@@ -14,6 +14,9 @@ PYTHON  ?= python3
 # run 4 took about 7 GB.
 SIGNOFF_CORES ?= 14
 
+# Jobs of the sign-off checks that CI runs, where set
+SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -212,8 +215,8 @@ equivalence: $(PLACED).odb
 	$(call prove_equal,$$(readlink -f $(BUILD))/equivalence,$(PLACED).v,$(BUILD)/synth/stages,$(RTL))
 
 early: $(PLACED).odb
-	$(SIGNOFF) --early $(PLACED).def
-	$(GRADE) --early $(PLACED).def
+	$(SIGNOFF) --early $(PLACED).def $(SIGNOFF_JOBS_FLAG)
+	$(GRADE) --early $(PLACED).def --out build/signoff_early_g1100 $(SIGNOFF_JOBS_FLAG)
 
 check_floorplan: $(PLACED).odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
@@ -305,40 +308,77 @@ stage_report: $(FINAL).odb
 
 # The grade's bench runs clk at 0.909 ns
 function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS_FLAG)
+	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100 $(SIGNOFF_JOBS_FLAG)
 
 # The whole flow again from synthesis, the ECO of release 1.3 on its routed
-# database, then every check of sign-off in the four configurations, two at
-# a time
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_eco1 $(DESIGN)_eco1_g1100
+# database and the portrait derivative, then every check of sign-off in the
+# six configurations, three at a time, and the own checks of the three
+# databases
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_eco1 $(DESIGN)_eco1_g1100 \
+                   $(DESIGN)_portrait $(DESIGN)_portrait_g1100
 
 run_signoff_%:
-	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / 2 ))
+	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / 3 ))
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(PT_BUILD)
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory eco1_gds eco1_views
-	$(MAKE) --no-print-directory -k -j 2 $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory portrait_gds portrait_views
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
 	$(MAKE) --no-print-directory eco1_checks eco1_reports
+	$(MAKE) --no-print-directory portrait_checks portrait_reports
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := function eco1_function check_reset_x place_repair equivalence early check_floorplan check_scan
+# CI runs in lanes side by side, each a chain of steps that stops at its
+# first failure. The layouts and the equivalence proof keep the thread count
+# of the release builds, since the base's placed database is held to that of
+# release 1.3, and the sign-off checks get four jobs each.
+CI_LANES           := base portrait bench eco1_bench
+ci_lane_base       := place_repair frozen check_floorplan early check_scan equivalence
+ci_lane_portrait   := portrait_place portrait_check_floorplan portrait_early
+ci_lane_bench      := function
+ci_lane_eco1_bench := eco1_function check_reset_x
+CI_SETTINGS        := THREADS=8 SIGNOFF_JOBS=4
+CI_DIR             := build/ci
+
+.PHONY: frozen $(addprefix ci_lane_,$(CI_LANES))
+
+# Every build input of release 1.3 and the base's placed database, against
+# the checksums taken from that release's commit and its build
+frozen: $(PLACED).odb
+	tclsh tests/frozen/check_frozen.tcl tests/frozen/release_1_3.sha256
 
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
-	  passed=$$((passed + 1)); \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/start
+	-@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci_lane_,$(CI_LANES))
+	@steps="$(foreach lane,$(CI_LANES),$(ci_lane_$(lane)))"; passed=0; failed=0; \
+	for step in $$steps; do \
+	  if [ -f $(CI_DIR)/$$step.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "ci: $$step did not pass"; fi; \
 	done; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
+	[ $$failed -eq 0 ]
+
+$(addprefix ci_lane_,$(CI_LANES)): ci_lane_%:
+	@for step in $(ci_lane_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(CI_SETTINGS) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    touch $(CI_DIR)/$$step.pass; \
+	    echo "ci: pass  $$step, $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: FAIL  $$step, $$(( $$(date +%s) - start )) s"; \
+	    tail -40 $(CI_DIR)/$$step.log; \
+	    exit 1; \
+	  fi; \
+	done
 
 clean:
 	rm -rf $(BUILD)
@@ -503,8 +543,8 @@ eco1_accuracy: $(ECO_SRC)/applied
 
 # The patched bench at both grades
 eco1_function: $(ECO_SRC)/applied
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_function_eco1
-	$(ECO_GRADE) --only lock,design,bench --out build/signoff_function_eco1_g1100
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_function_eco1 $(SIGNOFF_JOBS_FLAG)
+	$(ECO_GRADE) --only lock,design,bench --out build/signoff_function_eco1_g1100 $(SIGNOFF_JOBS_FLAG)
 
 # ------------------------------------------------------------------------------
 # Portrait derivative of release 1.4

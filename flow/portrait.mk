@@ -119,8 +119,9 @@ $(PT_VIEWS_DIR)/$(PT_VIEW_NAME).gds: $(PT_FINAL).gds
 .PHONY: portrait_check_floorplan portrait_check_floorplan_routed portrait_early
 
 portrait_early: $(PT_PLACED).odb
-	signoff run signoff/$(PORTRAIT).toml --early $(PT_PLACED).def --out build/signoff_early_portrait
-	signoff run signoff/$(PORTRAIT)_g1100.toml --early $(PT_PLACED).def --out build/signoff_early_portrait_g1100
+	signoff run signoff/$(PORTRAIT).toml --early $(PT_PLACED).def --out build/signoff_early_portrait $(SIGNOFF_JOBS_FLAG)
+	signoff run signoff/$(PORTRAIT)_g1100.toml --early $(PT_PLACED).def --out build/signoff_early_portrait_g1100 \
+	  $(SIGNOFF_JOBS_FLAG)
 
 portrait_check_floorplan: $(PT_PLACED).odb
 	BUILD_DIR=$(PT_BUILD) $(call layout,scripts/portrait/check_floorplan.tcl,$(PT_BUILD)/logs/check_floorplan.log)
@@ -134,7 +135,7 @@ portrait_check_floorplan_routed: $(PT_FINAL).odb
 # The stage check reads the derivative's own stage table
 PT_STAGES_TABLE := STAGE_TABLE=doc/stages_portrait.rst STAGE_SECTION=1 STAGE_SOURCE="the stage table of the portrait"
 
-.PHONY: portrait_check_stages portrait_stage_report
+.PHONY: portrait_check_stages portrait_check_stages_cts portrait_stage_report
 
 portrait_check_stages: $(PT_PLACED).odb
 	BUILD_DIR=$(PT_BUILD) $(PT_STAGES_TABLE) $(call layout,scripts/check_stages.tcl,$(PT_BUILD)/logs/check_stages.log)
@@ -184,5 +185,19 @@ portrait_reports: $(PT_FINAL).odb
 # The bench of release 1.3 at both grades, against the derivative's
 # configurations
 portrait_function: $(ECO_SRC)/applied
-	signoff run signoff/$(PORTRAIT).toml --only lock,design,bench --out build/signoff_function_portrait
-	signoff run signoff/$(PORTRAIT)_g1100.toml --only lock,design,bench --out build/signoff_function_portrait_g1100
+	signoff run signoff/$(PORTRAIT).toml --only lock,design,bench --out build/signoff_function_portrait \
+	  $(SIGNOFF_JOBS_FLAG)
+	signoff run signoff/$(PORTRAIT)_g1100.toml --only lock,design,bench --out build/signoff_function_portrait_g1100 \
+	  $(SIGNOFF_JOBS_FLAG)
+
+# The stages on the placed design with its clock tree, judged by slack
+portrait_check_stages_cts: $(PT_BUILD)/cts/cts.odb
+	BUILD_DIR=$(PT_BUILD) $(PT_STAGES_TABLE) CHECK_DESIGN=cts \
+	  $(call layout,scripts/check_stages.tcl,$(PT_BUILD)/logs/check_stages_cts.log)
+	@grep "^stage\|^clock" $(PT_BUILD)/logs/check_stages_cts.log
+
+portrait_picture: doc/layout_portrait.png
+
+doc/layout_portrait.png: $(PT_FINAL).odb scripts/picture.py
+	$(PYTHON) scripts/picture.py $(PT_FINAL).def $@ 800 > $(PT_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(PT_BUILD)/logs/picture.log; exit 1; }
