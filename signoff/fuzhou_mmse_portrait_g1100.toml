@@ -1,0 +1,26 @@
+# ==============================================================================
+# fuzhou_mmse_portrait_g1100.toml : sign-off of the portrait derivative at 1.1 GHz
+# ==============================================================================
+
+include = ["signoff/fuzhou_mmse_portrait_g1100.limits.toml", "signoff/implementation_portrait.toml"]
+design  = "design_eco1_g1100.json"
+
+# The sources and bench are those of release 1.3, as its ECO configurations
+# read them
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# CORE_PERIOD is the grade's core period in ps, which both constraint files
+# read
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "909" }
