@@ -337,7 +337,7 @@ signoff:
 # ------------------------------------------------------------------------------
 
 # CI runs in lanes side by side, each a chain of steps that stops at its
-# first failure. The layouts and the equivalence proof keep the thread count
+# first failure. Two lanes read the patched sources, which are made first. The layouts and the equivalence proof keep the thread count
 # of the release builds, since the base's placed database is held to that of
 # release 1.3, and the sign-off checks get four jobs each.
 CI_LANES           := base portrait bench eco1_bench
@@ -358,6 +358,7 @@ frozen: $(PLACED).odb
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory eco1_src > $(CI_DIR)/eco1_src.log 2>&1 || { cat $(CI_DIR)/eco1_src.log; exit 1; }
 	-@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci_lane_,$(CI_LANES))
 	@steps="$(foreach lane,$(CI_LANES),$(ci_lane_$(lane)))"; passed=0; failed=0; \
 	for step in $$steps; do \
