@@ -41,6 +41,9 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 14a  ECO of 1.3, update aim 5 ps     ECO        +7.9    0        +5.3  0         0    7,813  n/a     52,516
 14   ECO of 1.3, update aim 45 ps    sign-off   +52.8   0        +2.4  0         0    7,817  56.50%  52,587
 15   release 1.3, fresh clone        sign-off   +52.8   0        +2.4  0         0    7,817  56.50%  52,587
+16a  portrait, first floorplan       cts        +24.6   0        n/a   n/a       n/a  n/a    n/a     n/a
+16b  north SRAM row on M4 grid       eco        +20.8   0        +4.9  0         0    n/a    56%     n/a
+16   portrait derivative of 1.4      sign-off   +39.9   0        +4.6  0         0    7,771  55.97%  52,428
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -57,7 +60,14 @@ the 1.1 GHz grade, +143.8 ps at 1.0 GHz); 14a is the same ECO with the
 update's repair aimed at 5 ps, judged after the ECO stage on the flow's own
 timing. Run 15 rebuilt runs 13 and 14 byte for byte from a fresh clone,
 passed sign-off in all four configurations and the release bars in both ECO
-configurations.
+configurations. Run 16 is the portrait derivative of release 1.4, signed off
+at both grades (its WNS is that of the 1.1 GHz grade, +130.9 ps at
+1.0 GHz). In 16a the detailed router stopped with no access to the pins of
+the north SRAM row, whose y was off the M4 grid, and its WNS is that of the
+tree stage. In 16b, with that row on the grid, the layout routed and its
+figures are the flow's after the ECO stage, but the floorplan check found
+the south and north buses out of bit order where the pin script had moved
+pins clear of the M5 straps, and its sign-off was stopped.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
