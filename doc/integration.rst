@@ -524,3 +524,97 @@ DRC and LVS over the SRAMs             section 2               a black box with 
 The timing models' arcs start or end at the macro's port registers and pass
 through no SRAM, and the outline, pins and supply straps come from the
 layout itself, so these figures do not rest on the SRAM model.
+
+
+10. Portrait derivative
+=======================
+
+Release 1.4 adds a derivative of the macro for a modem floorplan in which
+the detector sits between the FFT buffer and channel estimator to its south
+and the demapper to its north. It has the function, ports, registers seen by
+software, cycle counts and constraints of release 1.3 in an outline of
+163.62 x 245.43 um (40,157 um2, height over width 1.500), and is placed in R0
+(N). Release 1.3 stays as it is, and a modem uses one of the two. The
+figures of this section come from run 16, which the run 16 record
+describes, and the outline and floorplan are given in section 16 of the
+block specification.
+
+10.1 Pins and supply straps
+---------------------------
+
+The pins are placed by edge as the next table gives. The H link and the
+received vectors enter at the south edge and the output leaves at the north
+edge, each in the logic strip at the west end of the edge, and the east
+edge has no pins. Each bus runs in bit order from west to east.
+
+=====  ===========================================  =====  =======  ======================
+Edge   Ports                                        Pins   Layers   Span (um)
+=====  ===========================================  =====  =======  ======================
+South  H link and received vectors                  237    M5, M7   x from 2.17 to 47.87
+North  equalized output link                        162    M5, M7   x from 2.22 to 47.82
+West   clocks, resets, APB, scan_en, scan ports     118    M4, M6   y from 9.04 to 236.37
+=====  ===========================================  =====  =======  ======================
+
+On the west edge ``clk`` lies at y = 161.17 um, ``rst_n`` at 160.48 um,
+``scan_en`` at 159.76 um, and ``pclk`` and ``presetn`` at 93.66 and
+94.35 um, with the APB pins between them. The scan pairs of chains 0 to 14
+stand every 16.22 um from y = 9.0 um, and chain 15's pair at 92.27 um.
+
+The supply mesh is that of the base on the new outline. Its M9 straps run
+the full height, 15 of each net, VSS from 3.18 to 4.38 um up to 154.38 to
+155.58 um and VDD from 8.58 to 9.78 um up to 159.78 to 160.98 um, so the
+west edge lies 3.78 um west of the centre of a modem VSS strap in R0, as
+for the base. The orientation table of section 1.1 holds for the derivative
+with its own pin edges.
+
+10.2 Views by configuration
+---------------------------
+
+The derivative is synthesized afresh, so its netlist and timing models are
+not those of release 1.3, although its module and Liberty cell keep the name
+``fuzhou_mmse``. Its views stand in ``views/portrait/``, and every file and
+library name carries ``fuzhou_mmse_portrait``, so that a top level cannot
+read them in place of the views of release 1.3 unnoticed. A top level reads
+the views of one configuration only, since both define the cell
+``fuzhou_mmse``. The views that serve each configuration are given in the
+next table.
+
+==================================  ==========================  ==============================================  ==========================================
+Configuration                       Layout                      Abstract                                        Timing models (library names)
+==================================  ==========================  ==============================================  ==========================================
+``fuzhou_mmse``,                    release 1.2                 ``views/fuzhou_mmse.lef``                       ``views/fuzhou_mmse_ss.lib``, ``_ff.lib``
+``fuzhou_mmse_g1100``                                                                                           (``fuzhou_mmse_ss``, ``fuzhou_mmse_ff``)
+``fuzhou_mmse_eco1``,               release 1.3, ECO on         ``views/fuzhou_mmse.lef``                       ``views/release_1_3/fuzhou_mmse_ss.lib``,
+``fuzhou_mmse_eco1_g1100``          release 1.2                                                                 ``_ff.lib`` (``fuzhou_mmse_ss``,
+                                                                                                                ``fuzhou_mmse_ff``)
+``fuzhou_mmse_portrait``,           release 1.4, portrait       ``views/portrait/fuzhou_mmse_portrait.lef``     ``views/portrait/fuzhou_mmse_portrait_ss.lib``,
+``fuzhou_mmse_portrait_g1100``      derivative                                                                  ``_ff.lib`` (``fuzhou_mmse_portrait_ss``,
+                                                                                                                ``fuzhou_mmse_portrait_ff``)
+==================================  ==========================  ==============================================  ==========================================
+
+``make portrait_views`` writes the derivative's netlist, parasitics, GDS and
+constraint files into its build folder under the same prefix
+(``fuzhou_mmse_portrait_func_g1100_ss.sdc`` and so on), in the sessions of
+section 2. The view checks of section 2 ran on the derivative's views
+(``make portrait_checks``): the largest model error was -0.70 ps at SS
+(``paddr[3]``, setup) and -0.58 ps at FF (``paddr[10]``, setup) over 1,900
+arcs, and each constraint file agreed with its source within 0.5 ps at every
+endpoint.
+
+
+10.3 Clocks, power and drop
+---------------------------
+
+The derivative's timing at the boundary follows section 3, with its own
+figures. The insertion delay of ``clk`` at SS is 168.9 to 224.6 ps, against
+230.9 to 297.6 ps in release 1.3, because ``clk`` enters on the long west
+edge beside the band, and the 98 groups of registers behind clock gates lie
+within 18.5 ps of each other. The port budgets count from the mean clock
+arrival as for the base, and the worst input path, from ``h_valid``, has
++106.2 ps at SS at 0.909 ns.
+
+The workload power at TT is 42.09 mW at 1.0 GHz and 43.12 mW at 1.1 GHz,
+0.51 and 0.56 mW under release 1.3, of which the ten SRAMs take 32.50 and
+32.62 mW as in release 1.3. The static drop is 0.85% on VDD and 1.09% on
+VSS at 1.0 GHz, and 0.94% and 1.19% at 1.1 GHz, on the same basis as
+section 4, so the modem is left 1.81% on VSS at the 1.1 GHz grade.
