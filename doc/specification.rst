@@ -1717,7 +1717,7 @@ Die                    163.62 x 245.43 um, aspect 1.500       40,157.3
 
 The die is 0.66% larger than that of releases 1.2 and 1.3 (39,892.6 um2),
 within the limit of 40,450 um2. The routed design of run 16 holds 52,428
-placed cells (7,770.6 um2) and fills 56.0% of the core.
+placed cells (7,770.6 um2) and fills 55.97% of the core.
 
 16.2 SRAM rows
 --------------

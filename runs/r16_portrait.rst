@@ -218,12 +218,33 @@ constraints, design files, synthesis, layout and ECO scripts, tool setup,
 own checks, sign-off configurations and views) and the base's placed DEF
 and netlist to checksums taken from commit 34a161d and a build of it on
 this machine (``tests/frozen/release_1_3.sha256``). Only the documents, the
-run records, the Makefile and the CI entry may change. It passed on that
-build and was seen to fail once on a changed frozen file: with a comment
-line added to ``flow/place.tcl`` it reported::
+run records, the Makefile and the CI entry may change. It passed in CI on a
+clean checkout, whose placement rebuilt the base's placed database equal to
+release 1.3's. It was seen to fail once on a changed frozen file: in that
+checkout, with a comment line added to ``flow/place.tcl``, ``make frozen``
+placed the base again and reported::
 
    frozen: FAIL  flow/place.tcl differs
    frozen: FAIL  1 of 118 files differ from tests/frozen/release_1_3.sha256
+
+CI ran ``.ci/run`` on a clean checkout whose files equal commit fe3a557 but
+for two documents, on an idle machine. Its four lanes passed 12 steps in
+6 min 49 s, including the packages, against 51 min for release 1.3's
+serial CI on a loaded machine. The lanes' times are these::
+
+   ci: pass  portrait_place, 46 s
+   ci: pass  portrait_check_floorplan, 1 s
+   ci: pass  place_repair, 48 s
+   ci: pass  frozen, 1 s
+   ci: pass  check_floorplan, 1 s
+   ci: pass  eco1_function, 136 s
+   ci: pass  check_reset_x, 0 s
+   ci: pass  portrait_early, 265 s
+   ci: pass  early, 279 s
+   ci: pass  check_scan, 10 s
+   ci: pass  equivalence, 26 s
+   ci: pass  function, 406 s
+   ci: 12 passed, 0 failed in 407 s
 
 7. Not checked
 ==============
