@@ -381,16 +381,18 @@ runs are named by their ``+test`` argument.
      - Release 1.4: with the H row flush along the south edge and the H port
        above it, every south pin would lie at least 86 um from the H port,
        against the rule that every port is registered at the macro edge. At
-       0.909 ns the H inputs have 479 ps inside the block, release 1.2 left
-       ``h_valid`` +31 ps with short wires, and 86 um of wire with a
-       repeater costs 30 to 40 ps at SS.
+       0.909 ns the H inputs have 479 ps inside the block, and 86 um of wire
+       with a repeater costs 30 to 40 ps at SS. The finding quoted +31 ps
+       for ``h_valid`` in release 1.2; the port path report of run 12 gives
+       +124.1 ps.
      - serious
      - The south and north pins stand in the logic strips beside the SRAM
        rows, with the port registers and skid buffers at the edge there, and
        the H write from the strip to the H channels is budgeted as stage H1
        (block specification, section 16.6).
-     - the port paths report and the port budgets of sign-off at 0.909 ns on
-       the derivative, and the stage report with H1, runs 16 and 17
+     - the port paths report (``h_valid`` +106.2 ps) and the port budgets
+       of sign-off at 0.909 ns on the derivative, and the stage report with
+       H1 (+206.5 ps), runs 16 and 17
    * - Q3
      - Release 1.4: the plan said that the derivative costs no more die than
        the base, but the portrait at 56% takes about 40,250 um2 against

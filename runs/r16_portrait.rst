@@ -91,8 +91,16 @@ design at SS and 0.909 ns (``make portrait_reports``) are these::
    ports: rx_data   setup slack   177.1 ps  from rx_data[74]    to u_apply.port_data[74]$_DFF_P_/D
    ports: rx_block  setup slack   262.3 ps  from rx_block[3]    to u_apply.port_block[3]$_DFF_P_/D
 
-Release 1.2 left ``h_valid`` +31 ps with short wires on the west edge. The
-H write, stage H1 of the derivative's stage table, has +206.5 ps routed.
+The same report on release 1.2 (run 12 record) gave +124.1 ps for
+``h_valid``, +118.0 ps for ``h_data``, +137.6 ps for ``rx_valid``, +129.4 ps
+for ``rx_data`` and +223.2 ps for ``rx_block``, with the pins on the west
+edge beside the band. The derivative loses 17.9 ps on ``h_valid``, whose
+worst path now ends at the ``h_ready`` register, and 29.8 ps on
+``rx_valid``, whose first register is the apply unit's ``in_flight``, in
+the band north of the strip, and gains 13.7 to 47.7 ps on ``h_data``, ``rx_data`` and
+``rx_block``. The review of the plan quoted +31 ps for ``h_valid``
+in release 1.2, a figure that no report of the project shows. The H write,
+stage H1 of the derivative's stage table, has +206.5 ps routed.
 
 4. Result
 =========
