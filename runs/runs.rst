@@ -44,6 +44,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 16a  portrait, first floorplan       cts        +24.6   0        n/a   n/a       n/a  n/a    n/a     n/a
 16b  north SRAM row on M4 grid       eco        +20.8   0        +4.9  0         0    n/a    56%     n/a
 16   portrait derivative of 1.4      sign-off   +39.9   0        +4.6  0         0    7,771  55.97%  52,428
+17   release 1.4, fresh clone        sign-off   +39.9   0        +4.6  0         0    7,771  55.97%  52,428
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -67,7 +68,9 @@ the north SRAM row, whose y was off the M4 grid, and its WNS is that of the
 tree stage. In 16b, with that row on the grid, the layout routed and its
 figures are the flow's after the ECO stage, but the floorplan check found
 the south and north buses out of bit order where the pin script had moved
-pins clear of the M5 straps, and its sign-off was stopped.
+pins clear of the M5 straps, and its sign-off was stopped. Run 17 rebuilt
+runs 13, 14 and 16 byte for byte from a fresh clone, passed sign-off in all
+six configurations and the release bars in both portrait configurations.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
