@@ -31,7 +31,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.1      e3980a6                            4f7b2b5       11           10
 1.2      5f5ef19                            d85ce45       13           12
 1.3      9682a79                            87f2a07       15           14
-1.4      the commit adding run 17's record  e41b66a       17           16
+1.4      2502581                            e41b66a       17           16
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0

@@ -85,7 +85,7 @@ Release 1.3 is the commit that adds the record of run 15. It adds the status
 of clipped filter estimates as an ECO on the layout of release 1.2 (run 14),
 and its figures come from run 15 (a fresh clone of commit 87f2a07).
 
-Release 1.4 is the commit that adds the record of run 17. It adds a
+Release 1.4 is commit 2502581, which adds the record of run 17. It adds a
 derivative with the function of release 1.3 in a portrait outline, for a
 modem floorplan with the FFT buffer and channel estimator to the south and
 the demapper to the north (run 16, block specification, section 16). Its
