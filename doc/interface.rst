@@ -265,7 +265,7 @@ ignored. The register map is given below.
 =======  ==================  ====  ===========  ===============================================
 Offset   Name                Type  Reset        Fields
 =======  ==================  ====  ===========  ===============================================
-0x000    ID                  RO    0x464D0002   identifier
+0x000    ID                  RO    0x464D0003   identifier (0x464D0002 in release 1.3's revision)
 0x004    CONTROL             RW    0x00000002   [0] enable, [1] unbias
 0x008    MODULATION          RW    0x00000000   [1:0] code: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
 0x00C    STATUS              RO    0x00000000   [0] core_ready, [1] busy
@@ -295,15 +295,36 @@ computation (block specification, sections 4 and 9.1). Like the other
 counters and ERRORS bits, both are cleared by CLEAR and by a core reset, and
 the core keeps them through an APB reset (section 6.2).
 
-ID tells the revisions apart. Release 1.3 reads 0x464D0002. Releases 1.0 to
-1.2 read 0x464D0001, have no COUNT_FILTER_SAT (an access to 0x02C gives
-``pslverr``) and read ERRORS[6] as 0. The two revisions behave alike in
-every other respect.
+ID tells the revisions apart. The revision of the portrait's metal-only ECO
+of release 1.5 reads 0x464D0003, and differs from release 1.3's only in
+STATUS.busy (below). Release 1.3, the portrait derivative of release 1.4 and
+its spare-cell revision of release 1.5 keep release 1.3's revision and read
+0x464D0002. Releases 1.0 to 1.2 read 0x464D0001, have no COUNT_FILTER_SAT
+(an access to 0x02C gives ``pslverr``) and read ERRORS[6] as 0. The
+revisions behave alike in every other respect.
 
 CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
 of the access. STATUS, ERRORS and the counters are a snapshot of the core that
 is at most 12 ``pclk`` cycles old. core_ready is 1 when the core holds a
 configuration. busy is 1 while the H port holds a word, the H buffer holds a
 committed estimate or reads one, or the engine, the apply unit or the output
-buffer holds work. The columns of an estimate that is not yet complete do not
-make the core busy.
+buffer holds work. In revision 0x464D0002 the columns of an estimate that is
+not yet complete do not make the core busy.
+
+In revision 0x464D0003 busy is also 1 while the H port holds an incomplete
+estimate: from the acceptance of its first column until its fourth column is
+accepted, until it is dropped (a column of another block, or a column whose
+block is 273 or more, before its fourth column; section 5) or until its
+fourth column is discarded (a third pending estimate, section 5). A core
+reset ends it too. The terms hand over without a gap: from the acceptance of
+the first column of an estimate that completes until the core has written
+the last row of its filter, the core's snapshot never holds busy 0, so
+software that reads 0 knows that no accepted column is in the core.
+
+An estimate that its source abandons after one to three columns, with no
+further column on the H link, holds busy at 1 until another column arrives.
+Software that waits for busy to read 0 before a core reset or a change of
+MODULATION therefore waits at most 50 us, the slot budget of the upstream
+symbol buffer, and may then reset the core anyway. The core reset then
+discards the columns of the incomplete estimate, as every core reset does
+(section 6.1), and they no longer hold busy at 1.
