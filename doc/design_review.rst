@@ -22,8 +22,11 @@ estimates made as an ECO on the routed database of release 1.2, was reviewed
 against the released design of release 1.2 before any flow run, and its
 findings are F1 to F8. The portrait derivative of release 1.4 was reviewed
 against the requirements and its plan, with the SRAM and technology
-abstracts and no flow run, and its findings are Q1 to Q5. Every finding is kept here with its fix and the test
-or run that covers it.
+abstracts and no flow run, and its findings are Q1 to Q5. The spare cells
+and the metal-only ECO of release 1.5 were reviewed against the requirements
+and the plan, with the sign-off manual and the cell abstracts and no flow
+run, and their findings are M1 to M8. Every finding is kept here with its
+fix and the test or run that covers it.
 
 The following budgets were recomputed and found to close: 136 complex
 multiply-accumulates and 8 reciprocals per filter (68 lane cycles with two
@@ -421,4 +424,83 @@ runs are named by their ``+test`` argument.
        own with library and file names that carry the derivative's name.
      - ``[[rebuilt]]`` of the derivative's views in both derivative
        configurations, and the integration notes, section 10
-
+   * - M1
+     - Release 1.5: the ten SRAM clock gates stand in the channels at the
+       SRAM clock pins, 60 to 85 um from the band and the strips. With no
+       island in a channel, a 15 um rule over every cell fails in every
+       run.
+     - serious
+     - The rule covers the cells of the logic regions, and the block
+       specification (section 17.3) names the channel cells as outside it.
+     - the spare check on part A's routed database (run 18) and on the ECO
+       database (run 19)
+   * - M2
+     - Release 1.5: a bound on the nets routed again, taken from the
+       gate-level plan, cannot hold when the router also moves neighbouring
+       nets and clock trunks. The figure then exceeds the goal in both ECO
+       configurations, and a moved trunk shifts hold at FF.
+     - serious
+     - The ECO stage routes only the changed nets, with every other net held
+       as special wiring in a scratch session read from the DEF, and splices
+       the new wiring into the patched DEF. The goal is the plan's count
+       (block specification, section 18).
+     - ``nets_rerouted`` and the ``[frozen]`` items of both ECO
+       configurations (run 19)
+   * - M3
+     - Release 1.5: part B's plan names part A's spares and nets, many of
+       them repair nets with generated names, while CI holds only release
+       1.3's files. A later change of one portrait setting moves or renames
+       them, the ECO script then cuts nothing or the wrong pins, and the mask
+       report, comparing two rebuilt GDS files, hides a base-layer change
+       against part A as signed off.
+     - serious
+     - Once part A is signed off, its build inputs and placed database join
+       CI's frozen check, with checksums of its routed DEF and GDS that the
+       release run compares.
+     - CI step ``frozen``, seen to fail on a changed portrait file, and the
+       routed DEF and GDS comparison of the release run
+   * - M4
+     - Release 1.5: with the new busy term, an estimate abandoned after two
+       columns leaves the column count at 2, busy reads 1 for good, and
+       software that waits for 0 before a core reset never resets.
+     - serious
+     - The interface specification (section 7) bounds software's wait at
+       50 us and says that the core reset then discards the columns.
+     - the patched bench's case of an estimate abandoned after two columns
+   * - M5
+     - Release 1.5: 45 islands on a 21 um grid leave the cells at the edges
+       of the strips 17 um from an island.
+     - moderate
+     - The grid is derived from coverage, with a pitch of at most 21 um and
+       outer islands at most 10.5 um from their region's edge: 62 islands
+       (block specification, section 17.2).
+     - the spare check's worst distance on part A (run 18)
+   * - M6
+     - Release 1.5: a spare DFFHQNx1 that a change uses is a flip-flop
+       outside every chain, against full scan, and a new sink that the
+       frozen clock tree fails.
+     - moderate
+     - The spare flip-flop is SDFHx1 with clock, D, SI and SE tied; a change
+       that uses it stitches it into a chain and joins it to the tree in
+       metal, and lists it under the frozen table's exceptions (block
+       specification, section 17.5).
+     - the spare check (mix) on part A (run 18)
+   * - M7
+     - Release 1.5: the new term ends when the fourth column is accepted,
+       and the column then passes the skid buffer and may wait behind an
+       engine read before the H buffer write. If the existing terms take
+       the estimate over later, the snapshot can read 0 in between, and a
+       core reset then loses a complete estimate.
+     - moderate
+     - The bench asserts that busy, as the snapshot samples it, never reads
+       0 between an estimate's first column and the write of its last
+       filter row.
+     - that assertion in every run of the patched bench
+   * - M8
+     - Release 1.5: the spare check runs on every database, and on the ECO
+       database the spares that part B uses are off their tie nets by
+       design, so it fails there.
+     - moderate
+     - On the ECO database the check reads the used spares from the ECO's
+       plan and holds the other spares to the same rules.
+     - the spare check on both databases (runs 18 and 19)

@@ -1836,3 +1836,122 @@ to the address and enable pins of an SRAM row. Every stage must have
 positive slack at SS after routing, and the loosest must be within 250 ps of
 the tightest.
 
+
+17. Spare cells
+===============
+
+Release 1.5 adds spare cells to the portrait derivative of section 16, so
+that a later change of a few gates can be made in the metal and via layers
+alone. The spare plan serves any small change and is fixed before a change
+is opened. The outline, the SRAM rows, the pins, the power grid, the clock
+entry and every stage of section 16 are kept, so the core keeps its size and
+its utilization rises by the area of the spares.
+
+17.1 Island
+-----------
+
+Spares stand in islands of one fixed mix of LVT cells, given in the next
+table. One TIELOx1 ties every input of its island, the flip-flop's clock,
+scan enable and scan input included, so the tie cell drives 25 inputs.
+
+===============  =====  ==========  ============================================
+Cell             Count  Width (um)  Use
+===============  =====  ==========  ============================================
+INVx1            2      0.162       inversion, buffering of a short net
+NAND2xp5         2      0.216       AND and OR terms
+NOR2xp33         2      0.216       AND and OR terms
+AOI22xp5         1      0.324       two-term sum of products
+OAI22xp5         1      0.324       two-term product of sums
+XOR2xp5          1      0.486       parity, compare
+BUFx2            1      0.270       repeater for a longer new net
+SDFHx1           1      1.350       state bit, with a scan twin
+TIELOx1          1      0.162       ties the island's inputs
+===============  =====  ==========  ============================================
+
+An island is 12 cells of 4.104 um of row, 1.108 um2. It is placed as two
+abutting rows of about 2.1 um centred on its grid point: the flip-flop, the
+tie cell, the inverters and the buffer in the lower row, the other gates in
+the upper row. Every cell takes its row's orientation.
+
+The names begin with ``spare_`` and give the island's number: the cells of
+island 7 are ``spare_7_inv_0``, ``spare_7_inv_1``, ``spare_7_nand_0``,
+``spare_7_nand_1``, ``spare_7_nor_0``, ``spare_7_nor_1``, ``spare_7_aoi``,
+``spare_7_oai``, ``spare_7_xor``, ``spare_7_buf``, ``spare_7_flop`` and
+``spare_7_tie``, and its tie net is ``spare_7_tie``. Outputs are left
+unconnected. Islands are numbered by region (south strip, band, north
+strip), then by row from the south and by column from the west.
+
+The gates and the tie cell are dont_touch, so that the repair steps of
+placement, clock tree and routing neither remove nor resize them. The
+flip-flop is not, because a dont_touch flip-flop stops the clock tree
+builder. With its clock tied low it is no sink of any tree, and it is in no
+scan chain, on no clock net and on the tie net of no other island.
+
+17.2 Grid
+---------
+
+Islands stand on a regular grid over the three logic regions of section
+16.3, none in a channel or a halo. The grid is derived from coverage, not
+from area: every cell of a logic region must lie within 15 um of the centre
+of an island. Each region of width W and height H is cut into nx by ny
+equal tiles, with nx = ceil(W / 21 um) and ny = ceil(H / 21 um), and an
+island stands at the centre of each tile. The pitch is then at most 21 um,
+the outer islands lie at most 10.5 um from their region's edge, and no point
+of a tile lies farther than half its diagonal from its island. The stage
+reads the regions from the core and the SRAM rows of the database, so the
+grid follows the outline. The next table gives the grid of the portrait.
+
+============  ===============  =======  ==============  ===========  =====
+Region        Size (um)        Tiles    Pitch (um)      Half         Isl.
+                                                        diagonal
+============  ===============  =======  ==============  ===========  =====
+South strip   46.78 x 86.16    3 x 5    15.59 x 17.23   11.62        15
+Band          161.46 x 70.92   8 x 4    20.18 x 17.73   13.44        32
+North strip   46.78 x 86.19    3 x 5    15.59 x 17.24   11.62        15
+============  ===============  =======  ==============  ===========  =====
+
+The 62 islands hold 744 cells, 68.7 um2, 0.17 points of the core's
+utilization. The worst half diagonal leaves 1.56 um for the offset of an
+island's centre from its grid point, which the placement of the next section
+keeps under one site row. Note that the strips need five rows of islands: at
+four, their pitch would be 21.5 um.
+
+17.3 Placement
+--------------
+
+The islands are made in a stage of their own after global placement and the
+scan stitch, and before placement repair. The stage puts each island's two
+rows on the free sites nearest to its grid point (clear of the SRAM halos,
+the taps, the channel blockages and other islands) and fixes the cells
+there, and the legalization of placement repair then moves the logic around
+them. The spare cells add no net but their tie nets, so the scan chains, the
+scan_en tree and the clock tree are built as in release 1.4.
+
+The cells in the channels are outside the 15 um rule: the ten SRAM clock
+gates at the SRAM clock pins, and the buffers and hold cells that repair
+places in a channel or beside an SRAM pin. They lie up to 85 um from the
+nearest island. A change that needs a gate there takes a spare at the edge
+of the band or strip and a longer route.
+
+17.4 Spare check
+----------------
+
+An own check reads a database and fails when an island is missing or
+incomplete (a cell of the mix missing, of another master, or unplaced),
+when a cell of a logic region lies farther than 15 um from the centre of the
+nearest island, when a spare input is not on its own island's tie net, or
+when a spare is in a scan chain or on a clock net. It gives the worst
+distance and the number of channel cells left out. On the database of a
+metal-only change it reads the list of the spares that the change uses from
+the change's plan (section 18) and holds every other spare to the same
+rules.
+
+17.5 Later changes
+------------------
+
+A change that uses spares joins their inputs to existing nets, moves the
+cut loads to their outputs, and leaves every cell where it stands. A change
+that uses a spare flip-flop must also join it to the clock tree at a leaf
+buffer and stitch it into the scan chain that passes nearest, in metal, and
+its sign-off lists the flip-flop under the frozen clock tree's exceptions
+with that reason. A spare's tie net loses the inputs that the change takes.
