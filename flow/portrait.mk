@@ -31,14 +31,15 @@ $(PT_BUILD)/synth/synth.v: $(ECO_SRC)/applied constraints/func.sdc tools/synth.t
 # ------------------------------------------------------------------------------
 
 # Stages whose script only sources the base's also depend on that script
-PT_STAGES := floorplan pdn scan_swap place scan_stitch place_repair cts route
+PT_STAGES := floorplan pdn scan_swap place scan_stitch spares place_repair cts route
 
 pt_previous_floorplan    := $(PT_BUILD)/synth/synth.v constraints/func.sdc flow/portrait/pins.tcl
 pt_previous_pdn          := $(PT_BUILD)/floorplan/floorplan.odb flow/pdn.tcl
 pt_previous_scan_swap    := $(PT_BUILD)/pdn/pdn.odb flow/scan_swap.tcl
 pt_previous_place        := $(PT_BUILD)/scan_swap/scan_swap.odb flow/place.tcl
 pt_previous_scan_stitch  := $(PT_BUILD)/place/place.odb
-pt_previous_place_repair := $(PT_BUILD)/scan_stitch/scan_stitch.odb flow/place_repair.tcl constraints/place_windows.sdc
+pt_previous_spares       := $(PT_BUILD)/scan_stitch/scan_stitch.odb
+pt_previous_place_repair := $(PT_BUILD)/spares/spares.odb flow/place_repair.tcl constraints/place_windows.sdc
 pt_previous_cts          := $(PT_BUILD)/place_repair/place_repair.odb constraints/flow.sdc
 pt_previous_route        := $(PT_BUILD)/cts/cts.odb flow/route.tcl
 
@@ -201,3 +202,22 @@ portrait_picture: doc/layout_portrait.png
 doc/layout_portrait.png: $(PT_FINAL).odb scripts/picture.py
 	$(PYTHON) scripts/picture.py $(PT_FINAL).def $@ 800 > $(PT_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -5 $(PT_BUILD)/logs/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+.PHONY: portrait_check_spares portrait_check_spares_routed
+
+# $(call pt_check_spares,stage,log,plan)
+define pt_check_spares
+	BUILD_DIR=$(PT_BUILD) CHECK_DESIGN=$(1) $(if $(3),SPARE_PLAN=$(3)) $(LAYPNR) -exit scripts/portrait/check_spares.tcl \
+	  > $(2) 2>&1; status=$$?; grep "^spares:\|ERROR\|Error" $(2) | grep -v "FAIL  " | tail -8; \
+	  grep "spares: FAIL  " $(2) | head -10; [ $$status -eq 0 ] && grep -q "^spares: PASS" $(2)
+endef
+
+portrait_check_spares: $(PT_PLACED).odb
+	$(call pt_check_spares,place_repair,$(PT_BUILD)/logs/check_spares.log)
+
+portrait_check_spares_routed: $(PT_FINAL).odb
+	$(call pt_check_spares,final,$(PT_BUILD)/logs/check_spares_routed.log)
