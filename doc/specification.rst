@@ -1877,7 +1877,8 @@ The names begin with ``spare_`` and give the island's number: the cells of
 island 7 are ``spare_7_inv_0``, ``spare_7_inv_1``, ``spare_7_nand_0``,
 ``spare_7_nand_1``, ``spare_7_nor_0``, ``spare_7_nor_1``, ``spare_7_aoi``,
 ``spare_7_oai``, ``spare_7_xor``, ``spare_7_buf``, ``spare_7_flop`` and
-``spare_7_tie``, and its tie net is ``spare_7_tie``. Outputs are left
+``spare_7_tie``, and its tie net is ``spare_7_low``, since a net may not
+share its name with a cell in the netlist. Outputs are left
 unconnected. Islands are numbered by region (south strip, band, north
 strip), then by row from the south and by column from the west.
 
@@ -1955,3 +1956,92 @@ that uses a spare flip-flop must also join it to the clock tree at a leaf
 buffer and stitch it into the scan chain that passes nearest, in metal, and
 its sign-off lists the flip-flop under the frozen clock tree's exceptions
 with that reason. A spare's tie net loses the inputs that the change takes.
+
+18. Metal-only ECO of release 1.5
+=================================
+
+The revision 0x464D0003 of the interface specification (section 7) is made
+on the routed and filled database of section 17 in the metal and via layers
+alone. STATUS.busy takes the H port's open estimate, and the ID reads
+0x464D0003. No cell is added, removed, moved or resized, fill included.
+
+18.1 Gate-level change
+----------------------
+
+Two cones change. In the ``clk`` domain the busy bit of the core's status
+snapshot (``u_apb_regs.status_data[86]``) is loaded from the NAND2
+``u_apb_regs._0791_`` of two AND5 terms, each the AND of inverted busy
+terms of the units. Its input A (net ``u_apb_regs._0492_``) becomes that
+term ANDed with no open estimate, so that the bit reads 1 while the column
+count of the H port (``u_h_port.column[1:0]``, whose flip-flops give the
+inverted count on QN) is not 0. In the ``pclk`` domain the read data bit 0
+(``u_apb_regs.prdata[0]``) is loaded from the NOR2 ``u_apb_regs._0592_`` of
+the zeroing term of reset and unmapped addresses and the inverted read data
+bit (net ``u_apb_regs._0294_``). Its input B takes a term that is 0 for a
+read of offset 0x000 (``paddr[5:2]`` zero). The next table gives the spares
+used, each in the island nearest to the pins that it joins.
+
+================  ======  ==========  ============================  ======================
+Spare             Island  Region      Inputs                        Output net
+================  ======  ==========  ============================  ======================
+spare_5_nand_0    5       S strip     ``u_h_port._001_``,           ``eco2_open``
+                                      ``u_h_port._002_``
+spare_25_inv_0    25      band        ``u_apb_regs._0492_``         ``eco2_idle_n``
+spare_25_nor_0    25      band        ``eco2_idle_n``,              ``eco2_idle``
+                                      ``eco2_open``
+spare_23_nor_0    23      band        ``net4868``, ``net4869``      ``eco2_index_low_zero``
+spare_23_nor_1    23      band        ``net4870``, ``net4871``      ``eco2_index_high_zero``
+spare_23_inv_0    23      band        ``u_apb_regs._0294_``         ``eco2_read_bit``
+spare_23_aoi      23      band        A1, A2: the two index zeros,  ``eco2_read_bit_n``
+                                      B1, B2: ``eco2_read_bit``
+================  ======  ==========  ============================  ======================
+
+``u_h_port._001_`` and ``u_h_port._002_`` are the QN nets of
+``u_h_port.column[0]`` and ``column[1]``. ``net4868`` to ``net4871`` are
+``paddr[2]`` to ``paddr[5]`` behind their input buffers. Island 5 stands
+beside the column flip-flops in the south strip, and ``eco2_open`` crosses
+about 90 um to island 25 beside ``u_apb_regs._0791_``. Island 23 stands
+beside the APB read multiplexer. The pins that are cut and the nets that
+take them are given in the next table.
+
+=========================  =============================  ==================
+Pin                        Net before                     Net after
+=========================  =============================  ==================
+``u_apb_regs._0791_/A``    ``u_apb_regs._0492_``          ``eco2_idle``
+``u_apb_regs._0592_/B``    ``u_apb_regs._0294_``          ``eco2_read_bit_n``
+=========================  =============================  ==================
+
+The new terms are, with c0 and c1 the column count and p the APB address:
+
+- ``eco2_idle`` = ``_0492_`` AND NOT (c0 OR c1), so the snapshot's busy bit
+  is the old bit OR c0 OR c1.
+- ``eco2_read_bit_n`` = ``_0294_`` AND NOT (p[5:2] = 0), so the read data
+  bit 0 is the old bit OR a read of offset 0x000, zeroed on reset and for
+  unmapped addresses as before.
+
+The change uses seven spares and no flip-flop, within the three to eight of
+the plan. The gates stay in their islands, and the islands' other cells stay
+on their tie nets.
+
+18.2 Nets routed again
+----------------------
+
+Exactly the nets whose pins change are routed again, and every other net
+keeps its wiring. They are the 11 existing nets that gain or lose a pin
+(``u_h_port._001_``, ``u_h_port._002_``, ``u_apb_regs._0492_``,
+``u_apb_regs._0294_``, ``net4868`` to ``net4871`` and the tie nets
+``spare_5_low``, ``spare_23_low`` and ``spare_25_low``) and the 7 new nets
+of the table above, 18 nets in all. The ECO stage reads the change from the
+plan file of its flow, which the spare check reads too.
+
+18.3 Sign-off of the change
+---------------------------
+
+The patched sources are synthesized with the base script as the reference
+netlist for equivalence, and the ECO's routed netlist must be proved equal
+to it. The ECO is judged at both grades with part A's routed database as the
+frozen start, keeping base layers, clock tree, ports, pins, pin order,
+outline and the power mesh layers M8, M9 and their vias. Its goals are 0
+cells added, removed, moved and resized and the 18 nets of section 18.2. A
+report compares the ECO's GDS with part A's layer by layer, and fails when
+any layer below M1 changed.
