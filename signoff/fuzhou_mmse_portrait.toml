@@ -2,7 +2,7 @@
 # fuzhou_mmse_portrait.toml : sign-off of the portrait derivative at 1.0 GHz
 # ==============================================================================
 
-include = ["signoff/fuzhou_mmse_portrait.limits.toml", "signoff/implementation_portrait.toml"]
+include = ["signoff/fuzhou_mmse_portrait.limits.toml", "signoff/implementation_portrait.toml", "signoff/faults_portrait.toml"]
 design  = "design_eco1.json"
 
 # The sources and bench are those of release 1.3, as its ECO configurations

@@ -2,7 +2,7 @@
 # fuzhou_mmse_portrait_g1100.toml : sign-off of the portrait derivative at 1.1 GHz
 # ==============================================================================
 
-include = ["signoff/fuzhou_mmse_portrait_g1100.limits.toml", "signoff/implementation_portrait.toml"]
+include = ["signoff/fuzhou_mmse_portrait_g1100.limits.toml", "signoff/implementation_portrait.toml", "signoff/faults_portrait.toml"]
 design  = "design_eco1_g1100.json"
 
 # The sources and bench are those of release 1.3, as its ECO configurations

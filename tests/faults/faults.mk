@@ -78,3 +78,23 @@ as_built_check_floorplan_routed:
 # This check prints its own lines whether it passes or fails
 as_built_check_views:
 	$(MAKE) --no-print-directory THREADS=$(FAULT_THREADS) $(addprefix -o ,$(VIEW_FILES)) check_views
+
+# ------------------------------------------------------------------------------
+# Portrait derivative
+# ------------------------------------------------------------------------------
+
+.PHONY: plant_removed_island portrait_as_built_check_spares_routed portrait_check_scan
+
+plant_removed_island: export FLOW_THREADS := $(FAULT_THREADS)
+plant_removed_island: export FAULT_CHECKPOINT := final
+plant_removed_island:
+	@mkdir -p $(PT_BUILD)/logs
+	BUILD_DIR=$(PT_BUILD) $(call layout,$(FAULTS)/remove_island.tcl,$(PT_BUILD)/logs/$@.log)
+	@grep "^fault:" $(PT_BUILD)/logs/$@.log
+
+portrait_as_built_check_spares_routed:
+	$(MAKE) --no-print-directory THREADS=$(FAULT_THREADS) -o $(PT_FINAL).odb portrait_check_spares_routed
+
+# The scan shift on the derivative's routed netlist as it stands
+portrait_check_scan:
+	$(PT_MAKE) check_scan
