@@ -552,3 +552,4 @@ eco1_function: $(ECO_SRC)/applied
 # ------------------------------------------------------------------------------
 
 include flow/portrait.mk
+include flow/portrait_eco2.mk

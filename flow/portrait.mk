@@ -91,17 +91,17 @@ portrait_views: $(PT_VIEW_FILES)
 
 $(PT_VIEWS_DIR)/$(PT_VIEW_NAME)_ss.lib $(PT_VIEWS_DIR)/$(PT_VIEW_NAME).lef $(PT_VIEWS_DIR)/$(PT_VIEW_NAME)_views_$(LAYOUT_GRADE)_ss.sdc &: $(PT_VIEW_DEPS)
 	@mkdir -p $(PT_VIEWS_DIR)/logs
-	BUILD_DIR=$(PT_BUILD) VIEWS_CORNER=ss VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(PT_VIEWS_DIR) \
+	BUILD_DIR=$(PT_BUILD) VIEWS_NAME=$(PT_VIEW_NAME) VIEWS_CORNER=ss VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(PT_VIEWS_DIR) \
 	  $(call layout,flow/portrait/views.tcl,$(PT_VIEWS_DIR)/logs/views_ss.log)
 
 $(PT_VIEWS_DIR)/$(PT_VIEW_NAME)_ff.lib $(PT_VIEWS_DIR)/$(PT_VIEW_NAME)_views_$(LAYOUT_GRADE)_ff.sdc &: $(PT_VIEW_DEPS)
 	@mkdir -p $(PT_VIEWS_DIR)/logs
-	BUILD_DIR=$(PT_BUILD) VIEWS_CORNER=ff VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(PT_VIEWS_DIR) \
+	BUILD_DIR=$(PT_BUILD) VIEWS_NAME=$(PT_VIEW_NAME) VIEWS_CORNER=ff VIEWS_GRADE=$(LAYOUT_GRADE) CORE_PERIOD=$(period_$(LAYOUT_GRADE)) VIEWS_DIR=$(PT_VIEWS_DIR) \
 	  $(call layout,flow/portrait/views.tcl,$(PT_VIEWS_DIR)/logs/views_ff.log)
 
 $(PT_MODE_VIEWS): $(PT_VIEWS_DIR)/$(PT_VIEW_NAME)_%.sdc: $(PT_VIEW_DEPS) constraints/shift.sdc
 	@mkdir -p $(PT_VIEWS_DIR)/logs
-	BUILD_DIR=$(PT_BUILD) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_GRADE=$(word 2,$(subst _, ,$*)) \
+	BUILD_DIR=$(PT_BUILD) VIEWS_NAME=$(PT_VIEW_NAME) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_GRADE=$(word 2,$(subst _, ,$*)) \
 	  VIEWS_CORNER=$(word 3,$(subst _, ,$*)) CORE_PERIOD=$(period_$(word 2,$(subst _, ,$*))) VIEWS_DIR=$(PT_VIEWS_DIR) \
 	  $(call layout,flow/portrait/views.tcl,$(PT_VIEWS_DIR)/logs/$*.log)
 
@@ -209,11 +209,11 @@ doc/layout_portrait.png: $(PT_FINAL).odb scripts/picture.py
 
 .PHONY: portrait_check_spares portrait_check_spares_routed
 
-# $(call pt_check_spares,stage,log,plan)
+# $(call pt_check_spares,stage,log,plan,build)
 define pt_check_spares
-	BUILD_DIR=$(PT_BUILD) CHECK_DESIGN=$(1) $(if $(3),SPARE_PLAN=$(3)) $(LAYPNR) -exit scripts/portrait/check_spares.tcl \
-	  > $(2) 2>&1; status=$$?; grep "^spares:\|ERROR\|Error" $(2) | grep -v "FAIL  " | tail -8; \
-	  grep "spares: FAIL  " $(2) | head -10; [ $$status -eq 0 ] && grep -q "^spares: PASS" $(2)
+	BUILD_DIR=$(or $(4),$(PT_BUILD)) CHECK_DESIGN=$(1) $(if $(3),SPARE_PLAN=$(3)) \
+	  $(call layout_report,scripts/portrait/check_spares.tcl,$(2),spares:)
+	@grep -q "^spares: PASS" $(2)
 endef
 
 portrait_check_spares: $(PT_PLACED).odb

@@ -6,7 +6,7 @@ source flow/portrait/settings.tcl
 
 # Every view file and library carries the derivative's name, so that its views
 # and those of release 1.3 cannot be mixed unnoticed
-set view_name ${design_top}_portrait
+set view_name [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "${design_top}_portrait"}]
 set clock_tree_built 1
 
 set corner    $::env(VIEWS_CORNER)

@@ -260,10 +260,11 @@ dict for {number cells} $islands {
         if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           fail "$pin drives [$net getName]"
         }
-      } elseif {$net ne "NULL"} {
+      } elseif {$net ne "NULL" && [$iterm isOutputSignal]} {
         foreach other [$net getITerms] {
           if {[[$other getMTerm] getName] in {SI SE}} {
-            fail "$pin joins the scan net [$net getName]"
+            fail "$pin drives the scan net [$net getName]"
+            break
           }
         }
       }
