@@ -312,39 +312,46 @@ function:
 	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100 $(SIGNOFF_JOBS_FLAG)
 
 # The whole flow again from synthesis, the ECO of release 1.3 on its routed
-# database and the portrait derivative, then every check of sign-off in the
-# six configurations, three at a time, and the own checks of the three
-# databases
+# database, the portrait with spare cells (part A) and its metal-only ECO
+# (part B), then every check of sign-off in the eight configurations, four at
+# a time, and the own checks of the four databases
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_eco1 $(DESIGN)_eco1_g1100 \
-                   $(DESIGN)_portrait $(DESIGN)_portrait_g1100
+                   $(DESIGN)_portrait $(DESIGN)_portrait_g1100 $(DESIGN)_portrait_eco2 $(DESIGN)_portrait_eco2_g1100
+SIGNOFF_AT_ONCE := 4
 
 run_signoff_%:
-	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / 3 ))
+	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / $(SIGNOFF_AT_ONCE) ))
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(PT_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(PT_BUILD) $(ECO2_BUILD)
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory eco1_gds eco1_views
 	$(MAKE) --no-print-directory portrait_gds portrait_views
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory eco2_gds eco2_views eco2_synth
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
 	$(MAKE) --no-print-directory eco1_checks eco1_reports
-	$(MAKE) --no-print-directory portrait_checks portrait_reports
+	$(MAKE) --no-print-directory portrait_checks portrait_reports portrait_check_spares_routed portrait_frozen \
+	  portrait_frozen_routed
+	$(MAKE) --no-print-directory eco2_checks eco2_reports eco2_stage_report
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # CI runs in lanes side by side, each a chain of steps that stops at its
-# first failure. Two lanes read the patched sources, which are made first. The layouts and the equivalence proof keep the thread count
-# of the release builds, since the base's placed database is held to that of
-# release 1.3, and the sign-off checks get four jobs each.
-CI_LANES           := base portrait bench eco1_bench
+# first failure. Three lanes read release 1.3's patched sources, which are
+# made first. The layouts and the equivalence proof keep the thread count of
+# the release builds, since the placed databases of the base and of part A
+# are held to those of their releases, and the sign-off checks get four jobs
+# each.
+CI_LANES           := base portrait bench eco1_bench eco2_bench
 ci_lane_base       := place_repair frozen check_floorplan early check_scan equivalence
-ci_lane_portrait   := portrait_place portrait_check_floorplan portrait_early
+ci_lane_portrait   := portrait_place portrait_frozen portrait_check_spares portrait_check_floorplan portrait_early
 ci_lane_bench      := function
 ci_lane_eco1_bench := eco1_function check_reset_x
+ci_lane_eco2_bench := eco2_function
 CI_SETTINGS        := THREADS=8 SIGNOFF_JOBS=4
 CI_DIR             := build/ci
 
@@ -391,6 +398,7 @@ clean:
 # The routed netlist once the ECO stage has written it, else the placed one
 CHECKS        := build/checks
 CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL).v) $(PLACED).v)
+SCAN_TRACE    ?= tests/scan/scan_chains.tcl
 CELL_MODELS   := $(addprefix $(CHECKS)/cells/,primitives.v cells_R.v cells_L.v cells_SL.v)
 GATE_MODELS   := $(CELL_MODELS) tb/models/fakeram_256x128.sv
 
@@ -401,7 +409,7 @@ $(CELL_MODELS) &: tests/cell_models.sh
 
 check_scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan
-	tclsh tests/scan/scan_chains.tcl $(CHECK_NETLIST) $(CHECKS)/scan
+	tclsh $(SCAN_TRACE) $(CHECK_NETLIST) $(CHECKS)/scan
 	$(call simulate,$(CHECKS)/scan,fzm_scan_tb,$(GATE_MODELS) $(CHECK_NETLIST) tests/scan/fzm_scan_tb.sv,+chains=$(CHECKS)/scan/chains.txt)
 	@grep "^scan:" $(CHECKS)/scan/sim.log
 	@grep -q "^scan: pass" $(CHECKS)/scan/sim.log

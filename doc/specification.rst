@@ -1913,9 +1913,9 @@ North strip   46.78 x 86.19    3 x 5    15.59 x 17.24   11.62        15
 
 The 62 islands hold 744 cells, 68.7 um2, 0.17 points of the core's
 utilization. The worst half diagonal leaves 1.56 um for the offset of an
-island's centre from its grid point, which the placement of the next section
-keeps under one site row. Note that the strips need five rows of islands: at
-four, their pitch would be 21.5 um.
+island's centre from its grid point after legalization, and the spare check
+allows 1 um. Note that the strips need five rows of islands: at four, their
+pitch would be 21.5 um.
 
 17.3 Placement
 --------------
@@ -1923,10 +1923,13 @@ four, their pitch would be 21.5 um.
 The islands are made in a stage of their own after global placement and the
 scan stitch, and before placement repair. The stage puts each island's two
 rows on the free sites nearest to its grid point (clear of the SRAM halos,
-the taps, the channel blockages and other islands) and fixes the cells
-there, and the legalization of placement repair then moves the logic around
-them. The spare cells add no net but their tie nets, so the scan chains, the
-scan_en tree and the clock tree are built as in release 1.4.
+the taps, the channel blockages and other islands), and the legalization of
+placement repair then legalizes them with the rest of the logic. Fixed
+islands were tried first: the logic then moved around 62 fixed obstacles,
+and the clock tree builder made 813 buffers for the same sinks instead of
+576, which cost 0.54 mW of clock power (run 18 record). The spare cells add
+no net but their tie nets, so the scan chains, the scan_en tree and the
+clock tree are built as in release 1.4.
 
 The cells in the channels are outside the 15 um rule: the ten SRAM clock
 gates at the SRAM clock pins, and the buffers and hold cells that repair

@@ -154,6 +154,7 @@ portrait_stage_report: $(PT_FINAL).odb
 PT_CHECKS     := build/checks_portrait
 PT_VIEW_LINKS := $(PT_BUILD)/views_check
 PT_MAKE       := $(MAKE) --no-print-directory BUILD=$(PT_BUILD) CHECKS=$(PT_CHECKS) RTL="$(PT_RTL)" \
+                 SCAN_TRACE=tests/scan/scan_chains_spares.tcl \
                  -o $(PT_FINAL).odb -o $(PT_FINAL).gds
 
 .PHONY: portrait_checks portrait_reports portrait_check_views portrait_picture portrait_function
@@ -221,3 +222,27 @@ portrait_check_spares: $(PT_PLACED).odb
 
 portrait_check_spares_routed: $(PT_FINAL).odb
 	$(call pt_check_spares,final,$(PT_BUILD)/logs/check_spares_routed.log)
+
+# ------------------------------------------------------------------------------
+# Part A as signed off
+# ------------------------------------------------------------------------------
+
+.PHONY: portrait_frozen portrait_frozen_routed
+
+# Build inputs and placed database of part A, against the checksums of the
+# commit and build on which it was signed off
+portrait_frozen: $(PT_PLACED).odb
+	tclsh tests/frozen/check_frozen.tcl tests/frozen/part_a.sha256
+
+# Its routed DEF and GDS, which the ECO's plan was made on
+portrait_frozen_routed: $(PT_FINAL).gds
+	tclsh tests/frozen/check_frozen.tcl tests/frozen/part_a_routed.sha256
+
+# Threshold-voltage counts through the clock tree stage, run again in a
+# scratch folder from the placed database
+.PHONY: portrait_vt_trace
+
+portrait_vt_trace: $(PT_PLACED).odb
+	rm -rf build/vt_trace && mkdir -p build/vt_trace/place_repair
+	cp $(PT_PLACED).odb build/vt_trace/place_repair/
+	BUILD_DIR=build/vt_trace $(call layout_report,scripts/portrait/vt_trace.tcl,build/vt_trace/trace.log,vt:)

@@ -110,7 +110,7 @@ eco2_stage_report: $(ECO2_FINAL).odb
 eco2_checks: eco2_views eco2_masks eco2_check_spares
 	$(ECO2_MAKE) portrait_check_floorplan_routed portrait_check_views
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) CHECKS=build/checks_portrait_eco2 RTL="$(ECO2_RTL)" \
-	  -o $(ECO2_FINAL).odb -o $(ECO2_FINAL).gds check_scan check_reset_x check_reset_x_netlist
+	  SCAN_TRACE=tests/scan/scan_chains_spares.tcl -o $(ECO2_FINAL).odb -o $(ECO2_FINAL).gds check_scan check_reset_x check_reset_x_netlist
 
 eco2_reports: $(ECO2_FINAL).odb
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) CHECKS=build/checks_portrait_eco2 RTL="$(ECO2_RTL)" \

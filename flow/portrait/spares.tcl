@@ -75,7 +75,8 @@ foreach row [$block getRows] {
 set row_pitch [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
 
-# Fixed cells and hard blockages; the placed logic moves around the islands
+# Fixed cells and hard blockages. The islands stay movable, and placement
+# repair legalizes them with the logic.
 set obstacles {}
 foreach inst [$block getInsts] {
   if {![$inst isFixed]} continue
@@ -185,7 +186,7 @@ foreach point $points {
       set inst [odb::dbInst_create $block $master spare_${island}_$suffix]
       $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus PLACED
       foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type in {POWER GROUND}} continue
