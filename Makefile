@@ -351,7 +351,7 @@ ci_lane_base       := place_repair frozen check_floorplan early check_scan equiv
 ci_lane_portrait   := portrait_place portrait_frozen portrait_check_spares portrait_check_floorplan portrait_early
 ci_lane_bench      := function
 ci_lane_eco1_bench := eco1_function check_reset_x
-ci_lane_eco2_bench := eco2_function
+ci_lane_eco2_bench := eco2_function eco2_busy
 CI_SETTINGS        := THREADS=8 SIGNOFF_JOBS=4
 CI_DIR             := build/ci
 

@@ -103,11 +103,13 @@ eco2_as_built_masks:
 eco2_check_spares: $(ECO2_FINAL).odb
 	$(call pt_check_spares,final,$(ECO2_BUILD)/logs/check_spares.log,$(ECO2_PLAN),$(ECO2_BUILD))
 
+# The portrait's stage table at 0.909 ns, on the ECO's database
 eco2_stage_report: $(ECO2_FINAL).odb
-	$(ECO2_MAKE) portrait_stage_report PT_STAGES_TABLE='$(PT_STAGES_TABLE) CHECK_REPORT=doc/stage_slack_portrait_eco2.rst' \
-	  BUILD_DIR=$(ECO2_BUILD)
+	BUILD_DIR=$(ECO2_BUILD) $(PT_STAGES_TABLE) CHECK_DESIGN=final CHECK_REPORT=doc/stage_slack_portrait_eco2.rst \
+	  $(call layout,scripts/check_stages.tcl,$(ECO2_BUILD)/logs/stage_report.log)
+	@grep "^stage\|^clock" $(ECO2_BUILD)/logs/stage_report.log
 
-eco2_checks: eco2_views eco2_masks eco2_check_spares
+eco2_checks: eco2_views eco2_masks eco2_check_spares eco2_busy
 	$(ECO2_MAKE) portrait_check_floorplan_routed portrait_check_views
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) CHECKS=build/checks_portrait_eco2 RTL="$(ECO2_RTL)" \
 	  SCAN_TRACE=tests/scan/scan_chains_spares.tcl -o $(ECO2_FINAL).odb -o $(ECO2_FINAL).gds check_scan check_reset_x check_reset_x_netlist
@@ -121,3 +123,30 @@ eco2_function: $(ECO2_SRC)/applied
 	signoff run signoff/$(ECO2).toml --only lock,design,bench --out build/signoff_function_eco2 $(SIGNOFF_JOBS_FLAG)
 	signoff run signoff/$(ECO2)_g1100.toml --only lock,design,bench --out build/signoff_function_eco2_g1100 \
 	  $(SIGNOFF_JOBS_FLAG)
+
+# ------------------------------------------------------------------------------
+# Busy hand-over at the status snapshot
+# ------------------------------------------------------------------------------
+
+# The bench's runs in a wrapper that probes the snapshot's load strobe, the
+# busy term it loads and the last filter row written, which sign-off's
+# bench cannot reach since it also runs on the routed netlist
+ECO2_BUSY       := build/checks_portrait_eco2/busy
+ECO2_BUSY_FILES := $(ECO2_RTL) $(addprefix $(ECO2_SRC)/,tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+                   tests/models/ICGx4_ASAP7_75t_L.sv model/fzm_model_pkg.sv tb/fzm_tb_pkg.sv tb/fzm_tb_reference_pkg.sv \
+                   tb/fzm_tb.sv tests/eco2_busy/fzm_busy_tb.sv)
+ECO2_RUNS       := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "~") \
+                     for run in json.load(open("design_eco2.json"))["bench"]["plusargs"]))')
+
+# $(call eco2_busy_run,plusargs with ~ for spaces)
+define eco2_busy_run
+	$(call simulate,$(ECO2_BUSY)/$(subst +,_,$(subst =,_,$(subst ~,,$(1)))),fzm_busy_tb,$(ECO2_BUSY_FILES),$(subst ~, ,$(1)))
+	@grep -h "busy checked" $(ECO2_BUSY)/$(subst +,_,$(subst =,_,$(subst ~,,$(1))))/sim.log
+
+endef
+
+.PHONY: eco2_busy
+
+eco2_busy: $(ECO2_SRC)/applied
+	rm -rf $(ECO2_BUSY)
+	$(foreach run,$(ECO2_RUNS),$(call eco2_busy_run,$(run)))

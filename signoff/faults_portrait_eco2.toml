@@ -19,5 +19,5 @@ fails = "bench"
 name    = "eco2_active_moved"
 build   = "make plant_eco2_active"
 command = "make eco2_as_built_masks"
-says    = "masks: FAIL, 1 layer changed, 1 below M1"
+says    = "1 below M1: Active drawing 11/0"
 needs   = ["build/fuzhou_mmse_portrait_eco2/final/final.gds", "build/fuzhou_mmse_portrait/final/final.gds"]
