@@ -424,9 +424,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $flops]
 }
 
+# Spare flip-flops stand outside the chains (block specification, section 17)
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
