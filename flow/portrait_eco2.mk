@@ -150,3 +150,25 @@ endef
 eco2_busy: $(ECO2_SRC)/applied
 	rm -rf $(ECO2_BUSY)
 	$(foreach run,$(ECO2_RUNS),$(call eco2_busy_run,$(run)))
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: portrait_picture_spares eco2_picture
+
+ECO2_USED := $(shell sed -n '/^set eco_spares {/,/^}/p' $(ECO2_PLAN) | awk 'NF > 1 && $$1 ~ /^spare_/ {print $$1}')
+
+portrait_picture_spares: doc/layout_spares.png
+
+doc/layout_spares.png: $(PT_FINAL).odb scripts/portrait/picture_spares.py
+	$(PYTHON) scripts/portrait/picture_spares.py $(PT_FINAL).def $@ 600 > $(PT_BUILD)/logs/picture_spares.log 2>&1 \
+	  || { tail -5 $(PT_BUILD)/logs/picture_spares.log; exit 1; }
+	@grep "^picture:" $(PT_BUILD)/logs/picture_spares.log
+
+eco2_picture: doc/layout_eco2.png
+
+doc/layout_eco2.png: $(ECO2_FINAL).odb scripts/portrait/picture_spares.py $(ECO2_PLAN)
+	$(PYTHON) scripts/portrait/picture_spares.py $(ECO2_FINAL).def $@ 600 "$(ECO2_USED)" > $(ECO2_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO2_BUILD)/logs/picture.log; exit 1; }
+	@grep "^picture:" $(ECO2_BUILD)/logs/picture.log
