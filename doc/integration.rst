@@ -587,12 +587,18 @@ Configuration                       Layout                      Abstract        
 ``fuzhou_mmse_eco1``,               release 1.3, ECO on         ``views/fuzhou_mmse.lef``                       ``views/release_1_3/fuzhou_mmse_ss.lib``,
 ``fuzhou_mmse_eco1_g1100``          release 1.2                                                                 ``_ff.lib`` (``fuzhou_mmse_ss``,
                                                                                                                 ``fuzhou_mmse_ff``)
-``fuzhou_mmse_portrait``,           release 1.4, portrait       ``views/portrait/fuzhou_mmse_portrait.lef``     ``views/portrait/fuzhou_mmse_portrait_ss.lib``,
-``fuzhou_mmse_portrait_g1100``      derivative                                                                  ``_ff.lib`` (``fuzhou_mmse_portrait_ss``,
+``fuzhou_mmse_portrait``,           release 1.5 part A,         ``views/portrait/fuzhou_mmse_portrait.lef``     ``views/portrait/fuzhou_mmse_portrait_ss.lib``,
+``fuzhou_mmse_portrait_g1100``      portrait with spare cells                                                   ``_ff.lib`` (``fuzhou_mmse_portrait_ss``,
                                                                                                                 ``fuzhou_mmse_portrait_ff``)
+``fuzhou_mmse_portrait_eco2``,      release 1.5 part B,         ``views/portrait_eco2/``                        ``views/portrait_eco2/``
+``fuzhou_mmse_portrait_eco2_g1100`` metal-only ECO on part A    ``fuzhou_mmse_portrait_eco2.lef``               ``fuzhou_mmse_portrait_eco2_ss.lib``, ``_ff.lib``
+                                                                                                                (``fuzhou_mmse_portrait_eco2_ss``,
+                                                                                                                ``fuzhou_mmse_portrait_eco2_ff``)
 ==================================  ==========================  ==============================================  ==========================================
 
-``make portrait_views`` writes the derivative's netlist, parasitics, GDS and
+The views of release 1.4's portrait, without spare cells, are those of its
+commit (2502581); ``views/portrait/`` now holds those of part A, whose
+abstract is the same file. ``make portrait_views`` writes the derivative's netlist, parasitics, GDS and
 constraint files into its build folder under the same prefix
 (``fuzhou_mmse_portrait_func_g1100_ss.sdc`` and so on), in the sessions of
 section 2. The view checks of section 2 ran on the derivative's views
@@ -618,3 +624,38 @@ The workload power at TT is 42.09 mW at 1.0 GHz and 43.12 mW at 1.1 GHz,
 32.62 mW as in release 1.3. The static drop is 0.85% on VDD and 1.09% on
 VSS at 1.0 GHz, and 0.94% and 1.19% at 1.1 GHz, on the same basis as
 section 4, so the modem is left 1.81% on VSS at the 1.1 GHz grade.
+
+11. Spare cells and the metal-only ECO
+======================================
+
+Release 1.5 gives the portrait 62 islands of spare cells (part A) and makes
+the revision 0x464D0003 of the interface specification on that layout in
+metal and vias alone (part B). Both keep the outline, pins, supply straps,
+abstract and clock entry of release 1.4, so a top level that placed the
+portrait places either without change. The spare plan and the ECO's
+gate-level plan are sections 17 and 18 of the block specification.
+
+11.1 Choosing the revision
+--------------------------
+
+Part B reads ID 0x464D0003, and its STATUS.busy is also 1 while the H port
+holds an incomplete estimate (interface specification, section 7). Software
+for part B waits at most 50 us for busy to read 0 before a core reset or a
+change of MODULATION, since an estimate that its source abandons holds busy
+at 1, and may then reset the core. Part A reads 0x464D0002 and behaves as
+release 1.3. A top level that uses part B reads the views of
+``views/portrait_eco2/`` under their own library names.
+
+11.2 Masks and later changes
+----------------------------
+
+Part B differs from part A only on the layers V1 to M6 of the GDS (run 19
+record), so a part B wafer needs the metal and via masks of those layers
+alone. Its base layers, supply mesh and clock tree are those of part A,
+which CI holds to the checksums of its signed-off build. Part B uses seven
+spares in three islands, and the other 737 spares stay available for a
+later change: 59 whole islands of two inverters, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, a buffer and a scan flip-flop, and what is left
+of the three, with every logic cell within 15 um of an island. A change that
+uses a spare flip-flop must join it to the clock tree and to a scan chain
+in metal (block specification, section 17.5).

@@ -89,6 +89,42 @@ fuzhou_mmse_portrait,setup_slack_ns,0.13888
 fuzhou_mmse_portrait,synth_cells,47652
 fuzhou_mmse_portrait,timed_endpoints,40498
 fuzhou_mmse_portrait,wire_length_um,477901
+fuzhou_mmse_portrait_eco2,bench_apply_latency,13
+fuzhou_mmse_portrait_eco2,bench_filter_latency,131
+fuzhou_mmse_portrait_eco2,bench_slot_cycles,18630
+fuzhou_mmse_portrait_eco2,bench_vector_interval,8
+fuzhou_mmse_portrait_eco2,cell_area_um2,7899.62
+fuzhou_mmse_portrait_eco2,core_area_um2,39278.4
+fuzhou_mmse_portrait_eco2,die_area_um2,40157.3
+fuzhou_mmse_portrait_eco2,die_aspect,1.5
+fuzhou_mmse_portrait_eco2,excepted_endpoints,456
+fuzhou_mmse_portrait_eco2,exceptions,9
+fuzhou_mmse_portrait_eco2,hold_slack_ns,0.00455
+fuzhou_mmse_portrait_eco2,max_delays_ns,1
+fuzhou_mmse_portrait_eco2,period_ns,1
+fuzhou_mmse_portrait_eco2,power_mw,42.3716
+fuzhou_mmse_portrait_eco2,setup_slack_ns,0.13888
+fuzhou_mmse_portrait_eco2,synth_cells,48157
+fuzhou_mmse_portrait_eco2,timed_endpoints,40498
+fuzhou_mmse_portrait_eco2,wire_length_um,478054
+fuzhou_mmse_portrait_eco2_g1100,bench_apply_latency,13
+fuzhou_mmse_portrait_eco2_g1100,bench_filter_latency,131
+fuzhou_mmse_portrait_eco2_g1100,bench_slot_cycles,18630
+fuzhou_mmse_portrait_eco2_g1100,bench_vector_interval,8
+fuzhou_mmse_portrait_eco2_g1100,cell_area_um2,7899.62
+fuzhou_mmse_portrait_eco2_g1100,core_area_um2,39278.4
+fuzhou_mmse_portrait_eco2_g1100,die_area_um2,40157.3
+fuzhou_mmse_portrait_eco2_g1100,die_aspect,1.5
+fuzhou_mmse_portrait_eco2_g1100,excepted_endpoints,456
+fuzhou_mmse_portrait_eco2_g1100,exceptions,9
+fuzhou_mmse_portrait_eco2_g1100,hold_slack_ns,0.00455
+fuzhou_mmse_portrait_eco2_g1100,max_delays_ns,0.909
+fuzhou_mmse_portrait_eco2_g1100,period_ns,0.909
+fuzhou_mmse_portrait_eco2_g1100,power_mw,43.4328
+fuzhou_mmse_portrait_eco2_g1100,setup_slack_ns,0.04788
+fuzhou_mmse_portrait_eco2_g1100,synth_cells,48157
+fuzhou_mmse_portrait_eco2_g1100,timed_endpoints,40498
+fuzhou_mmse_portrait_eco2_g1100,wire_length_um,478054
 fuzhou_mmse_portrait_g1100,bench_apply_latency,13
 fuzhou_mmse_portrait_g1100,bench_filter_latency,131
 fuzhou_mmse_portrait_g1100,bench_slot_cycles,18630
