@@ -45,6 +45,11 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 16b  north SRAM row on M4 grid       eco        +20.8   0        +4.9  0         0    n/a    56%     n/a
 16   portrait derivative of 1.4      sign-off   +39.9   0        +4.6  0         0    7,771  55.97%  52,428
 17   release 1.4, fresh clone        sign-off   +39.9   0        +4.6  0         0    7,771  55.97%  52,428
+18a  spares fixed, tie net = cell    sign-off   +28.0   0        +4.6  0         0    7,882  56.25%  53,480
+18b  spares fixed, nets renamed      sign-off   +28.0   0        +4.6  0         0    7,882  56.25%  53,480
+18c  18b, incremental placement      route      -93.0   n/a      n/a   n/a       n/a  n/a    n/a     n/a
+18   spares legalized, part A 1.5    sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
+19   metal-only ECO, part B 1.5      sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -71,6 +76,14 @@ the south and north buses out of bit order where the pin script had moved
 pins clear of the M5 straps, and its sign-off was stopped. Run 17 rebuilt
 runs 13, 14 and 16 byte for byte from a fresh clone, passed sign-off in all
 six configurations and the release bars in both portrait configurations.
+Run 18 is part A of release 1.5, the portrait with 62 spare islands, signed
+off at both grades (its WNS is that of the 1.1 GHz grade, +138.9 ps at
+1.0 GHz). In 18a the tie nets had the names of their tie cells, which the
+netlist readers of sign-off refuse; 18b passed every check but the faults
+check and, with the islands fixed, took the clock tree from 576 to 813
+buffers and power up by 0.54 mW; 18c stopped at global route. Run 19 is part
+B, the metal-only ECO on run 18's database, signed off at both grades with
+0 cells changed and the 18 nets of its plan routed again.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
