@@ -457,8 +457,9 @@ runs are named by their ``+test`` argument.
      - Once part A is signed off, its build inputs and placed database join
        CI's frozen check, with checksums of its routed DEF and GDS that the
        release run compares.
-     - CI step ``frozen``, seen to fail on a changed portrait file, and the
-       routed DEF and GDS comparison of the release run
+     - CI step ``portrait_frozen``, seen to fail on a changed portrait file
+       (run 18 record), and the routed DEF and GDS comparison of the release
+       run (run 20)
    * - M4
      - Release 1.5: with the new busy term, an estimate abandoned after two
        columns leaves the column count at 2, busy reads 1 for good, and

@@ -15,10 +15,13 @@ released as one flat ASAP7 macro. Releases 1.0 and 1.1 run the core clock at
 1.0 GHz. Release 1.2 signs one layout off at 1.0 GHz and at 1.1 GHz, and
 release 1.3 changes that layout by an ECO and is signed off at both grades
 again. Release 1.4 adds a derivative with the function of release 1.3 in a
-portrait outline, laid out afresh and signed off at both grades. No tag marks a release, and each is named by its commit. Releases 1.0
+portrait outline, laid out afresh and signed off at both grades. Release 1.5
+gives that derivative spare cells (part A) and makes a change of the status
+register on it in metal alone (part B). No tag marks a release, and each is named by its commit. Releases 1.0
 and 1.1 stay buildable from their commits, and release 1.2 rebuilds from the
 frozen sources of release 1.3. Release 1.3 rebuilds from the files of
-release 1.4, which CI holds to it.
+release 1.5, which CI holds to it, and release 1.4 from its commit. CI holds
+part A's files and placed database to their signed-off build.
 
 The release commits, the commits that their release runs built and the runs
 that their figures come from are given in the next table. Each built commit
@@ -32,6 +35,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.2      5f5ef19                            d85ce45       13           12
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
+1.5      the commit with the run 20 record  6eff903       20           18, 19
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -69,7 +73,7 @@ was made from a fresh clone of commit 4f7b2b5, rebuilt run 10 byte for byte
 and passed the release bars. The release gates the clocks of the ten SRAMs
 and of the sequencer's per-block state, which brings the workload power at
 TT to 41.80 mW against 70.19 mW in release 1.0. These gates are the two RTL
-changes made after the freeze (section 7). In the work of release 1.2, a
+changes made after the freeze (section 8). In the work of release 1.2, a
 rebuild of commit 4f7b2b5 through the ECO stage gave the routed DEF of run
 10 byte for byte.
 
@@ -202,7 +206,7 @@ grade.
 ----------
 
 Release 1.3 adds a status for the one known weakness of the 16-bit formats
-(section 8.1). An estimate in which saturation changed a stored value of the
+(section 9.1). An estimate in which saturation changed a stored value of the
 filter computation now counts in ``COUNT_FILTER_SAT`` (APB 0x02C) and sets
 the sticky ``ERRORS[6]``, and ``ID`` reads 0x464D0002, so that the modem's
 link adaptation can lower the rank when a layer is too weak. Cycle counts,
@@ -384,7 +388,77 @@ orientations, routed utilization), the stage report at 0.909 ns, the port
 paths, hold buffers, clock insertion, ``scan_en``, the SRAM clock gates, the
 scan shift, the reset simulation of its netlist and the view checks.
 
-7. RTL freeze and changes
+7. Release 1.5
+==============
+
+7.1 Change
+----------
+
+Release 1.5 designs spare cells into the portrait derivative, a new
+revision of its base layers (part A), and makes the change request of the
+modem's software in metal only on that routed database (part B). Part A
+places 62 islands of 12 LVT cells (two INVx1, two NAND2xp5, two NOR2xp33,
+an AOI22xp5, an OAI22xp5, an XOR2xp5, a BUFx2, a SDFHx1 and the TIELOx1
+that ties them) on a grid derived from coverage over the three logic
+regions, so that every logic cell lies within 15 um of an island (block
+specification, section 17). Everything else of the portrait is as release
+1.4 builds it. Part B makes STATUS.busy 1 while the H port holds an
+incomplete estimate and reads ID 0x464D0003 (interface specification,
+section 7), with seven spares, two cut pins and 18 nets routed again, and
+no cell added, removed, moved or resized (block specification, section 18).
+Its sources are release 1.3's with the patches of ``eco/eco2``, and its
+views carry the name ``fuzhou_mmse_portrait_eco2`` (integration notes,
+section 11).
+
+7.2 Runs
+--------
+
+Run 18 laid part A out and signed it off at both grades after three other
+layouts (run 18 record): fixed islands took the clock tree from 576 to 813
+buffers and power up by 0.54 mW, and an incremental placement around fixed
+islands missed setup by 93 ps at global route, so the islands are
+legalized with the logic. Run 19 made part B on run 18's database and
+signed it off at both grades (run 19 record). Run 20 made release 1.5 from
+a fresh clone of commit 6eff903 with an empty build folder (run 20 record).
+
+7.3 Figures
+-----------
+
+The figures of both parts are given in the next table against release 1.4,
+at 1.1 GHz unless stated.
+
+====================================  ==================  ==================  ==================
+Figure                                Release 1.4         Part A              Part B
+====================================  ==================  ==================  ==================
+Setup, func, SS, 1.1 / 1.0 GHz        +39.9 / +130.9 ps   +47.9 / +138.9 ps   +47.9 / +138.9 ps
+Hold, SS / TT / FF, both modes        +16.7 / +8.8 /      +9.2 / +10.1 /      +7.9 / +10.6 /
+                                      +4.6 ps             +4.6 ps             +4.6 ps
+Power at TT, 1.1 / 1.0 GHz            43.12 / 42.09 mW    43.43 / 42.37 mW    43.43 / 42.37 mW
+Static drop VDD / VSS, 1.1 GHz        0.94 / 1.19%        0.95 / 0.84%        0.95 / 0.84%
+Utilization                           55.97%              56.30%              56.30%
+Placed cells                          52,428              54,075              54,075
+Spare cells                           none                744 in 62 islands   737 unused
+SLVT share                            15.3%               18.4%               18.4%
+Stage slack at 909 ps                 30.7 to 206.5 ps    29.4 to 257.8 ps    29.4 to 257.8 ps
+Hold buffers                          414                 510                 510
+Cells added, removed, moved, resized  n/a                 n/a                 0, 0, 0, 0
+Nets routed again                     n/a                 n/a                 18
+Layers changed against part A         n/a                 n/a                 V1 to M6, none
+                                                                              below M1
+====================================  ==================  ==================  ==================
+
+7.4 Sign-off and own checks
+---------------------------
+
+Both part A configurations gave SIGNOFF PASS in run 18 with 30 checks, and
+both part B configurations in run 19 with 31 checks, frozen among them.
+Every configuration now lists planted faults of its own, and each was
+caught. The spare check passed on both databases (worst distance
+13.35 um), the mask report found no change below M1, the busy hand-over
+check found busy at 1 at each of 5,408 snapshot loads inside an estimate,
+and the floorplan, stage, scan, reset and view checks passed on both.
+
+8. RTL freeze and changes
 =========================
 
 RTL freeze is declared at commit 4f120df. A later RTL change needs a reason
@@ -397,19 +471,21 @@ Release  Commit   Change                                                      Re
 1.1      ecc9154  SRAM clock gates                                            power report of run 9
 1.1      a52385b  gates of the sequencer's per-block state                    power report of run 9
 1.2      none     no RTL change                                               the layout levers closed every stage at 0.909 ns
-1.3      d1f0101  status of clipped filter estimates, as a patch in ``eco/``  the known weakness of section 8.1
+1.3      d1f0101  status of clipped filter estimates, as a patch in ``eco/``  the known weakness of section 9.1
+1.5      28b4c30  busy through an incomplete estimate, ID 0x464D0003, as a    change request of the modem's software
+                  patch in ``eco/eco2``
 =======  =======  ==========================================================  ================================================
 
-Releases 1.3 and 1.4 leave ``rtl/`` as release 1.2 froze it.
+Releases 1.3 to 1.5 leave ``rtl/`` as release 1.2 froze it.
 
-8. Open items and known weaknesses
+9. Open items and known weaknesses
 ==================================
 
 The pending list of sign-off (``signoff/pending``) is empty, and every
-configuration of releases 1.2, 1.3 and 1.4 gave SIGNOFF PASS. The limits below
+configuration of releases 1.2 to 1.5 gave SIGNOFF PASS. The limits below
 stand, with their reasons in the run records.
 
-8.1 Weakness of the 16-bit filter format
+9.1 Weakness of the 16-bit filter format
 ----------------------------------------
 
 With the 16-bit filter format, a layer 20 to 30 dB weaker than the others
@@ -417,7 +493,7 @@ saturates its rows and raises the symbol error rate of the other layers
 (block specification, section 15). From release 1.3 on, software sees it
 through ``COUNT_FILTER_SAT`` and ``ERRORS[6]``.
 
-8.2 Limits of the layout of release 1.2
+9.2 Limits of the layout of release 1.2
 ---------------------------------------
 
 The following limits were found on the layout of release 1.2:
@@ -442,7 +518,7 @@ The following limits were found on the layout of release 1.2:
   which at 1.1 GHz is 45.5 us against the specified 50 us. It is tighter
   than the specification, and the design's 18,630 cycles meet both.
 
-8.3 Limits of the release 1.3 ECO
+9.3 Limits of the release 1.3 ECO
 ---------------------------------
 
 The ECO adds these limits:
@@ -458,7 +534,7 @@ The ECO adds these limits:
 - The F4 stall is inferred from the G buffer's read pattern, not observed in
   the bench (record of run 14, section 5).
 
-8.4 Limits of the portrait derivative
+9.4 Limits of the portrait derivative
 -------------------------------------
 
 The derivative adds these limits:
@@ -479,31 +555,73 @@ The derivative adds these limits:
   setup slack at 0.909 ns than release 1.2's (+106.2 and +107.8 ps). The
   first register of ``rx_valid`` is the apply unit's ``in_flight``, in the
   band north of the south strip, as the RTL has it.
-- It lists no planted fault, so the faults check does not apply, as for the
-  ECO of release 1.3. The mutants check passed with the two survivors of
-  earlier releases.
+- It listed no planted fault, so the faults check did not apply, as for the
+  ECO of release 1.3. From release 1.5 on each portrait configuration lists
+  its own. The mutants check passed with the two survivors of earlier
+  releases.
 
-9. Build and test commands
-==========================
+9.5 Limits of release 1.5
+-------------------------
 
-The test command, which continuous integration runs, is ``make ci``. It runs
-the sign-off command's lock, design, bench, coverage and mutant checks, the
-bench again with the core clock at 0.909 ns in the configuration of the 1.1
-GHz grade, the patched bench of release 1.3 in both ECO configurations (the
-lock, design and bench checks, after make has applied the patches in
-``eco/`` to a copy), and the four-state reset simulation of the RTL. It then
-runs synthesis and the layout flow through scan stitching and placement
-repair, proves the placed netlist equal to the RTL, and runs the early
-sign-off checks of both configurations, the floorplan and scan target check
-and the scan shift simulation on the placed design.
+Release 1.5 adds these limits:
+
+- Part A's power is 0.29 and 0.31 mW above release 1.4's at 1.0 and
+  1.1 GHz, against less than 0.05 mW expected. The spares add 0.014 mW of
+  leakage; the rest follows from the placement around the islands (2.7%
+  more wire, 96 more hold buffers). Three layouts were tried (run 18
+  record), and this is the best of those that routed.
+- Part A's utilization is 56.30%, against about 56.15% expected, for the
+  same reason.
+- Hold at SS is 9.2 ps in part A and 7.9 ps in part B, against 16.7 ps in
+  release 1.4; the cause of part B's 1.2 ps on an unchanged path was not
+  traced.
+- The placed stage check finds E6, A3 and H1 outside their windows
+  (release 1.4: E6). The routed stages are judged by slack, and all pass.
+- The SLVT share falls from 29.0% to 18.5% in the first sizing pass of the
+  tree stage's setup repair, which weighs leakage and area against slack at
+  the price that the layout hooks set (run 18 record, section 4).
+- 746 cells in the channels, the SRAM clock gates among them, lie outside
+  the 15 um rule of the spares, as the block specification (section 17.3)
+  allows.
+- The snapshot assertion of the busy hand-over samples busy at the
+  snapshot's loads only, covers estimates that complete, and runs in an own
+  wrapper, since sign-off's bench may not reach inside the core.
+- The bench does not reach a core reset on the edge of a fourth column, an
+  APB reset during an open estimate, or the 50 us wait after one or three
+  abandoned columns.
+- Part B's plan names nets made by repair (``net4868`` to ``net4871``), which
+  only the frozen check of part A keeps stable.
+
+10. Build and test commands
+===========================
+
+The test command, which continuous integration runs, is ``make ci``. It
+makes the patched copy of release 1.3's sources and then runs five lanes
+side by side, each a chain of steps that stops at its first failure:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks,
+  and the bench again at 0.909 ns;
+- the patched bench of release 1.3 at both grades and the four-state reset
+  simulation of the RTL;
+- the patched bench of release 1.5's ECO at both grades and the busy
+  hand-over check in its probing wrapper;
+- the base flow through placement repair, the frozen check of release 1.3's
+  files and placed database, the floorplan check, the early sign-off, the
+  scan shift and the equivalence proof of the placed netlist;
+- the portrait flow through placement repair with its spare stage, the
+  frozen check of part A's files and placed database, the spare check, the
+  floorplan check and the early sign-off of both portrait configurations.
 
 ``make signoff`` rebuilds the design from a clean checkout to GDS, lays the
-ECO of release 1.3 into its routed database, lays out the portrait
-derivative, runs the complete sign-off in all six configurations, three at a
-time, and runs the project's own checks on the three databases (``make
-eco1_checks eco1_reports`` for the ECO, ``make portrait_checks
-portrait_reports`` for the derivative). The layout
-is built for the 1.1 GHz grade (``CORE_PERIOD`` = 909 ps).
+ECO of release 1.3 into its routed database, lays out the portrait with its
+spare islands (part A) and makes the metal-only ECO on it (part B), runs the
+complete sign-off in all eight configurations, four at a time, and runs the
+project's own checks on the four databases (``make eco1_checks
+eco1_reports`` for the ECO of release 1.3, ``make portrait_checks
+portrait_reports portrait_check_spares_routed portrait_frozen
+portrait_frozen_routed`` for part A, ``make eco2_checks eco2_reports
+eco2_stage_report`` for part B). The layout is built for the 1.1 GHz grade
+(``CORE_PERIOD`` = 909 ps).
 
 The other targets are ``make synth``, ``make place_repair``, ``make route``,
 ``make eco``, ``make gds``, ``make views``, ``make picture``, ``make
@@ -522,4 +640,9 @@ portrait_views``, ``make portrait_check_floorplan``, ``make
 portrait_check_stages``, ``make portrait_check_stages_cts``, ``make
 portrait_stage_report``, ``make portrait_early``, ``make portrait_function``
 and ``make portrait_picture``, and ``make frozen`` holds release 1.3's files
-and placed database to their checksums.
+and placed database to their checksums. Part A adds ``make portrait_spares``, ``make portrait_check_spares``, ``make
+portrait_vt_trace`` and ``make portrait_picture_spares``, and part B ``make
+eco2_src``, ``make eco2_synth``, ``make eco2_route``, ``make eco2``, ``make
+eco2_gds``, ``make eco2_views``, ``make eco2_masks``, ``make
+eco2_check_spares``, ``make eco2_busy``, ``make eco2_function`` and ``make
+eco2_picture``.
