@@ -21,7 +21,9 @@ release 1.4.
 
 The spare stage derived the grid of the next table from the outline and the
 SRAM rows, and put 62 islands of 12 cells on the free sites nearest to the
-grid points (largest offset of an island's centre 0.35 um).
+grid points (largest offset of an island's centre 0.35 um). The layout
+picture ``doc/layout_spares.png`` (``make portrait_picture_spares``) shows
+the islands in red over the placed cells.
 
 ============  ===============  =======  ==============  =============  =======
 Region        Size (um)        Tiles    Pitch (um)      Half diagonal  Islands

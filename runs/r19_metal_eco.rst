@@ -32,7 +32,8 @@ nets alone: 264 um of wire and 216 vias, no violation, 3.6 s. A splice
 step puts their statements into a copy of part A's DEF, whose every other
 line stays as it was, and a final session reads that DEF and writes the
 database, netlist, parasitics and reports. No cell is added, removed,
-moved or resized, fill included.
+moved or resized, fill included. The picture ``doc/layout_eco2.png``
+(``make eco2_picture``) marks the seven used spares in blue.
 
 2. Attempts
 ===========
