@@ -81,8 +81,15 @@ $(ECO2_FINAL).gds: $(ECO2_FINAL).odb flow/gds.py
 ECO2_MAKE := $(MAKE) --no-print-directory PT_BUILD=$(ECO2_BUILD) PT_VIEW_NAME=$(ECO2) \
              PT_CHECKS=build/checks_portrait_eco2 PT_RTL="$(ECO2_RTL)" -o $(ECO2_FINAL).odb -o $(ECO2_FINAL).gds
 
-eco2_views: $(ECO2_FINAL).gds
-	$(ECO2_MAKE) portrait_views
+# The portrait's rules see the ECO's database as old, so that they never
+# make it again, and would then keep views older than it: each new
+# database makes them all again behind a stamp
+eco2_views: $(ECO2_BUILD)/views/made
+
+$(ECO2_BUILD)/views/made: $(ECO2_FINAL).gds $(ECO2_FINAL).odb flow/portrait/views.tcl constraints/views.sdc \
+                          constraints/func.sdc constraints/shift.sdc
+	$(ECO2_MAKE) -B portrait_views
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Own checks
