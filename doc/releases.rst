@@ -35,7 +35,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.2      5f5ef19                            d85ce45       13           12
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
-1.5      the commit with the run 20 record  6eff903       20           18, 19
+1.5      not made yet                       3b2b214       21           18, 19
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -418,8 +418,11 @@ layouts (run 18 record): fixed islands took the clock tree from 576 to 813
 buffers and power up by 0.54 mW, and an incremental placement around fixed
 islands missed setup by 93 ps at global route, so the islands are
 legalized with the logic. Run 19 made part B on run 18's database and
-signed it off at both grades (run 19 record). Run 20 made release 1.5 from
-a fresh clone of commit 6eff903 with an empty build folder (run 20 record).
+signed it off at both grades (run 19 record). Run 20, the first release
+run from a fresh clone of commit 6eff903 with an empty build folder, passed
+six configurations and rebuilt all four databases byte for byte, and failed
+part B's two on stale committed views of part B (run 20 record). Run 21
+repeats it from a fresh clone of commit 3b2b214.
 
 7.3 Figures
 -----------

@@ -20,11 +20,11 @@ The picture shows the portrait of release 1.5 with its 62 spare islands
 ## Targets and results
 
 Each column is one database, signed off at both grades (1.0 GHz / 1.1 GHz
-where the two differ). All figures come from run 20, the release run of
-release 1.5 from a fresh clone of commit 6eff903, which rebuilt the
-databases of releases 1.2 and 1.3 byte for byte and those of runs 18 and 19.
-Hold at SS and TT and the stage slack are from the records of runs 14, 18
-and 19, and latency and throughput from `runs/signoff.csv`. Power, drop and
+where the two differ). The figures come from runs 13 and 15 (releases 1.2
+and 1.3) and from runs 18 and 19 (release 1.5), whose databases run 20, a
+fresh clone of commit 6eff903, rebuilt byte for byte. Hold at SS and TT and
+the stage slack are from the records of runs 14, 18 and 19, and latency and
+throughput from `runs/signoff.csv`. Power, drop and
 SRAM paths are estimates. The portrait's aspect is height over width, as
 its limits state it.
 
@@ -45,7 +45,7 @@ its limits state it.
 | Cells changed, nets routed again | ECO goals | n/a | 711 added, 136 removed, 229 resized, 268 moved; 2,488 nets | n/a | 0 added, removed, moved, resized; 18 nets, the plan's |
 | Filter / apply latency | at most 160 / 24 cycles | 131 / 13 | 131 / 13 | 131 / 13 | 131 / 13 |
 | Slot of 273 blocks / vector interval | at most 50,000 / 8 cycles | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 |
-| Sign-off | SIGNOFF PASS | PASS at both grades | PASS at both grades | PASS at both grades, release bars passed | PASS at both grades, release bars passed |
+| Sign-off | SIGNOFF PASS | PASS at both grades (run 20) | PASS at both grades (run 20) | PASS at both grades (runs 18, 20) | PASS at both grades (run 19) |
 
 ## Open items
 
@@ -97,13 +97,15 @@ floorplan with the FFT buffer and channel estimator to the south and the
 demapper to the north (run 16). Its figures come from run 17 (a fresh clone
 of commit e41b66a), and it stays buildable from its commit.
 
-Release 1.5 is the commit that adds the record of run 20. It gives the
-portrait 62 islands of spare cells within 15 um of every logic cell (part
-A, run 18), and on that layout makes STATUS.busy cover an incomplete
-estimate and ID read 0x464D0003 in metal and vias alone, with seven spares
-and no cell changed (part B, run 19). Its figures come from run 20 (a fresh
-clone of commit 6eff903). CI holds release 1.3's files and part A's files
-and placed database to their signed-off builds.
+Release 1.5 gives the portrait 62 islands of spare cells within 15 um of
+every logic cell (part A, run 18), and on that layout makes STATUS.busy
+cover an incomplete estimate and ID read 0x464D0003 in metal and vias
+alone, with seven spares and no cell changed (part B, run 19). It is not
+made yet: its first release run, run 20, passed six configurations and
+failed part B's two on stale committed views, fixed in commit 3b2b214, and
+the release run from a fresh clone of that commit had not ended when this
+was written. CI holds release 1.3's files and part A's files and placed
+database to their signed-off builds.
 
 ## Build and test
 
