@@ -152,3 +152,6 @@ stage report at 0.909 ns gave 17 stages positive, 29.4 to 257.8 ps.
   or three abandoned columns (two are run).
 - The ECO's plan names nets that repair made (``net4868`` to ``net4871``),
   which only the frozen check of part A keeps stable.
+- The ``rebuilt`` check of this run compared the committed views with views
+  that the working build had kept from the first ECO database, and passed
+  on two stale files; run 20 found them (run 20 record).

@@ -50,6 +50,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 18c  18b, incremental placement      route      -93.0   n/a      n/a   n/a       n/a  n/a    n/a     n/a
 18   spares legalized, part A 1.5    sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 19   metal-only ECO, part B 1.5      sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
+20   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -83,7 +84,9 @@ netlist readers of sign-off refuse; 18b passed every check but the faults
 check and, with the islands fixed, took the clock tree from 576 to 813
 buffers and power up by 0.54 mW; 18c stopped at global route. Run 19 is part
 B, the metal-only ECO on run 18's database, signed off at both grades with
-0 cells changed and the 18 nets of its plan routed again.
+0 cells changed and the 18 nets of its plan routed again. Run 20, from a
+fresh clone, rebuilt runs 13, 14, 18 and 19 byte for byte and passed six
+configurations; part B's two failed on stale committed views.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
