@@ -20,6 +20,7 @@ SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include tools/report.mk
 
 export BUILD_DIR    := $(BUILD)
 export FLOW_THREADS := $(THREADS)
@@ -425,6 +426,7 @@ check_reset_x_netlist: $(CELL_MODELS)
 	@grep -q "^reset_x: pass" $(CHECKS)/reset_x_netlist/sim.log
 
 include tests/faults/faults.mk
+include tests/faults/faults_portrait.mk
 
 # ------------------------------------------------------------------------------
 # ECO of release 1.3
