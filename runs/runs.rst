@@ -86,7 +86,8 @@ buffers and power up by 0.54 mW; 18c stopped at global route. Run 19 is part
 B, the metal-only ECO on run 18's database, signed off at both grades with
 0 cells changed and the 18 nets of its plan routed again. Run 20, from a
 fresh clone, rebuilt runs 13, 14, 18 and 19 byte for byte and passed six
-configurations; part B's two failed on stale committed views.
+configurations; part B's two failed on stale committed views. Run 21
+repeats it from commit 3b2b214 (run 21 record).
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

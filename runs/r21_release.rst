@@ -1,0 +1,50 @@
+..
+   ===========================================================================
+   r21_release.rst : second release run of release 1.5, from a fresh clone
+   ===========================================================================
+
+=======================================================
+Run 21: release run of release 1.5 from commit 3b2b214
+=======================================================
+
+1. Run
+======
+
+Run 21 repeats the release run of release 1.5 from a fresh clone of commit
+3b2b214, placed beside the lock, with an empty build folder (``make
+signoff``, eight configurations four at a time on 3 cores each). Commit
+3b2b214 differs from 6eff903 (run 20) in part B's committed views and in
+the rule that makes them. The later commits move two make additions out of
+files that release 1.3's frozen check holds (``tools/report.mk``,
+``tests/faults/faults_portrait.mk``); make's database of rules and
+variables is the same with and without the move.
+
+2. Progress
+===========
+
+The layouts were rebuilt and equal those of run 20. While the first four
+configurations ran, a CI run of the same commit on the same machine took
+memory, and the kernel stopped three sign-off processes
+(``fuzhou_mmse_g1100``, ``fuzhou_mmse_eco1``, ``fuzhou_mmse_eco1_g1100``,
+out of memory). ``fuzhou_mmse``, ``fuzhou_mmse_portrait``,
+``fuzhou_mmse_portrait_g1100`` and ``fuzhou_mmse_portrait_eco2`` gave
+SIGNOFF PASS (31, 31, 31 and 32 checks), the last with the new views of
+part B. The three stopped configurations were started again on the same
+build with ``make run_signoff_NAME``.
+
+When this record was written, the three repeated configurations and
+``fuzhou_mmse_portrait_eco2_g1100`` were still running, and neither the own
+checks of ``make signoff`` nor the release bars (``--release``) of the four
+portrait configurations had run. Release 1.5 is therefore not made.
+
+3. Continuous integration
+=========================
+
+``make ci`` ran on a fresh clone of commit ab3af60 beside run 21 and passed
+16 steps in 705 s (11 min 45 s) with an empty home folder. An earlier
+clone, of commit 3b2b214, failed the frozen check of release 1.3 on
+``tools/tools.mk`` and ``tests/faults/faults.mk``, to which release 1.5 had
+added; commits 02bd823 and ab3af60 moved those additions to files of their
+own, and the check was then seen to fail on a changed frozen file as its
+own test. CI was not timed on an idle machine in this session.
+

@@ -102,9 +102,11 @@ every logic cell (part A, run 18), and on that layout makes STATUS.busy
 cover an incomplete estimate and ID read 0x464D0003 in metal and vias
 alone, with seven spares and no cell changed (part B, run 19). It is not
 made yet: its first release run, run 20, passed six configurations and
-failed part B's two on stale committed views, fixed in commit 3b2b214, and
-the release run from a fresh clone of that commit had not ended when this
-was written. CI holds release 1.3's files and part A's files and placed
+failed part B's two on stale committed views, fixed in commit 3b2b214. In
+the release run from a fresh clone of that commit, run 21, part B now
+passes, but three configurations were stopped out of memory by a CI run
+beside it and had to be run again, and the release bars had not run (run
+21 record). CI holds release 1.3's files and part A's files and placed
 database to their signed-off builds.
 
 ## Build and test
@@ -117,7 +119,9 @@ ECO and its busy hand-over check; the base flow through placement repair
 with the frozen check of release 1.3, the equivalence, early sign-off,
 floorplan and scan checks; and the portrait flow with its spare stage
 through placement repair, with the frozen check of part A, the spare check,
-the floorplan check and early sign-off. `make signoff` rebuilds the four
+the floorplan check and early sign-off. It passed 16 steps in 11 min 45 s
+beside a release run (run 21 record); it was not timed on an idle machine.
+`make signoff` rebuilds the four
 databases from a clean checkout to GDS and runs the complete sign-off in all
 eight configurations and the own checks. Fuzhou-MMSE releases (section 10)
 lists the other targets.
