@@ -45,6 +45,6 @@ portrait configurations had run. Release 1.5 is therefore not made.
 clone, of commit 3b2b214, failed the frozen check of release 1.3 on
 ``tools/tools.mk`` and ``tests/faults/faults.mk``, to which release 1.5 had
 added; commits 02bd823 and ab3af60 moved those additions to files of their
-own, and the check was then seen to fail on a changed frozen file as its
-own test. CI was not timed on an idle machine in this session.
+own. That failure is the frozen check catching a real change of release
+1.3's files. CI was not timed on an idle machine in this session.
 
