@@ -422,7 +422,11 @@ signed it off at both grades (run 19 record). Run 20, the first release
 run from a fresh clone of commit 6eff903 with an empty build folder, passed
 six configurations and rebuilt all four databases byte for byte, and failed
 part B's two on stale committed views of part B (run 20 record). Run 21
-repeats it from a fresh clone of commit 3b2b214.
+repeated it from a fresh clone of commit 3b2b214: all eight configurations
+gave SIGNOFF PASS (three of them run again after a CI run beside it took
+their memory), every own check passed and every routed database equalled
+run 20's, but the release bars had not ended (run 21 record), so release
+1.5 is not made.
 
 7.3 Figures
 -----------
@@ -594,6 +598,9 @@ Release 1.5 adds these limits:
   abandoned columns.
 - Part B's plan names nets made by repair (``net4868`` to ``net4871``), which
   only the frozen check of part A keeps stable.
+- The release bars of the four portrait configurations have not passed from
+  a fresh clone, and CI, which passed 16 steps in 11 min 45 s beside a
+  release run, has not been timed on an idle machine.
 
 10. Build and test commands
 ===========================

@@ -51,6 +51,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 18   spares legalized, part A 1.5    sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 19   metal-only ECO, part B 1.5      sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 20   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
+21   release 1.5, views remade       sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -87,7 +88,9 @@ B, the metal-only ECO on run 18's database, signed off at both grades with
 0 cells changed and the 18 nets of its plan routed again. Run 20, from a
 fresh clone, rebuilt runs 13, 14, 18 and 19 byte for byte and passed six
 configurations; part B's two failed on stale committed views. Run 21
-repeats it from commit 3b2b214 (run 21 record).
+repeated it from commit 3b2b214 and passed all eight configurations, three
+of them run again after they were stopped out of memory; its release bars
+had not ended (run 21 record).
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block
