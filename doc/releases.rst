@@ -35,7 +35,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.2      5f5ef19                            d85ce45       13           12
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
-1.5      not made yet                       3b2b214       21           18, 19
+1.5      the commit with run 22's record    76406ae       22           18, 19
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -425,8 +425,16 @@ part B's two on stale committed views of part B (run 20 record). Run 21
 repeated it from a fresh clone of commit 3b2b214: all eight configurations
 gave SIGNOFF PASS (three of them run again after a CI run beside it took
 their memory), every own check passed and every routed database equalled
-run 20's, but the release bars had not ended (run 21 record), so release
-1.5 is not made.
+run 20's, but the release bars had not ended (run 21 record). Run 22, a
+fresh clone of commit 76406ae with an empty build folder on an otherwise
+idle machine, gave SIGNOFF PASS in all eight configurations and passed
+every own check in one ``make signoff`` (7,709 s), rebuilt the four routed
+databases byte for byte (part A's DEF and GDS equal to their committed
+checksums), found nothing to do in ``make views``, ``make portrait_views``
+and ``make eco2_views``, and passed the release bars in the four portrait
+configurations with nothing open (run 22 record). Release 1.5 is the
+commit that adds the record of run 22, and its figures are those of runs
+18 and 19, which run 22 rebuilt.
 
 7.3 Figures
 -----------
@@ -458,7 +466,9 @@ Layers changed against part A         n/a                 n/a                 V1
 ---------------------------
 
 Both part A configurations gave SIGNOFF PASS in run 18 with 30 checks, and
-both part B configurations in run 19 with 31 checks, frozen among them.
+both part B configurations in run 19 with 31 checks, frozen among them. In
+run 22 they gave SIGNOFF PASS with 31 and 32 checks, and again under
+the release bars.
 Every configuration now lists planted faults of its own, and each was
 caught. The spare check passed on both databases (worst distance
 13.35 um), the mask report found no change below M1, the busy hand-over
@@ -598,9 +608,6 @@ Release 1.5 adds these limits:
   abandoned columns.
 - Part B's plan names nets made by repair (``net4868`` to ``net4871``), which
   only the frozen check of part A keeps stable.
-- The release bars of the four portrait configurations have not passed from
-  a fresh clone, and CI, which passed 16 steps in 11 min 45 s beside a
-  release run, has not been timed on an idle machine.
 
 10. Build and test commands
 ===========================
@@ -621,6 +628,10 @@ side by side, each a chain of steps that stops at its first failure:
 - the portrait flow through placement repair with its spare stage, the
   frozen check of part A's files and placed database, the spare check, the
   floorplan check and the early sign-off of both portrait configurations.
+
+On a fresh clone of commit 76406ae on the idle machine, ``.ci/run`` passed
+its 16 steps in 8 min 11 s, package installation included, of which ``make
+ci`` reported 487 s (run 22 record).
 
 ``make signoff`` rebuilds the design from a clean checkout to GDS, lays the
 ECO of release 1.3 into its routed database, lays out the portrait with its

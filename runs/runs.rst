@@ -52,6 +52,7 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 19   metal-only ECO, part B 1.5      sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 20   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 21   release 1.5, views remade       sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
+22   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -90,7 +91,10 @@ fresh clone, rebuilt runs 13, 14, 18 and 19 byte for byte and passed six
 configurations; part B's two failed on stale committed views. Run 21
 repeated it from commit 3b2b214 and passed all eight configurations, three
 of them run again after they were stopped out of memory; its release bars
-had not ended (run 21 record).
+had not ended (run 21 record). Run 22, from a fresh clone of commit
+76406ae on an otherwise idle machine, passed all eight configurations and
+every own check in one ``make signoff``, rebuilt the four databases byte
+for byte, and passed the release bars in the four portrait configurations.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

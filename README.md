@@ -21,8 +21,8 @@ The picture shows the portrait of release 1.5 with its 62 spare islands
 
 Each column is one database, signed off at both grades (1.0 GHz / 1.1 GHz
 where the two differ). The figures come from runs 13 and 15 (releases 1.2
-and 1.3) and from runs 18 and 19 (release 1.5), whose databases runs 20 and
-21, fresh clones of commits 6eff903 and 3b2b214, rebuilt byte for byte. Hold at SS and TT and
+and 1.3) and from runs 18 and 19 (release 1.5), whose databases run 22, a fresh
+clone of commit 76406ae, rebuilt byte for byte. Hold at SS and TT and
 the stage slack are from the records of runs 14, 18 and 19, and latency and
 throughput from `runs/signoff.csv`. Power, drop and
 SRAM paths are estimates. The portrait's aspect is height over width, as
@@ -45,7 +45,7 @@ its limits state it.
 | Cells changed, nets routed again | ECO goals | n/a | 711 added, 136 removed, 229 resized, 268 moved; 2,488 nets | n/a | 0 added, removed, moved, resized; 18 nets, the plan's |
 | Filter / apply latency | at most 160 / 24 cycles | 131 / 13 | 131 / 13 | 131 / 13 | 131 / 13 |
 | Slot of 273 blocks / vector interval | at most 50,000 / 8 cycles | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 |
-| Sign-off | SIGNOFF PASS | PASS at both grades (run 21) | PASS at both grades (run 21) | PASS at both grades (run 21); release bars not run | PASS at both grades (run 21); release bars not run |
+| Sign-off | SIGNOFF PASS | PASS at both grades (run 22) | PASS at both grades (run 22) | PASS at both grades, also under the release bars (run 22) | PASS at both grades, also under the release bars (run 22) |
 
 ## Open items
 
@@ -74,9 +74,6 @@ its limits state it.
 - The busy hand-over assertion samples the snapshot's loads only and runs in
   an own wrapper; the bench leaves three corner cases unreached (run 19
   record).
-- Release 1.5 is not made: the release bars of the four portrait
-  configurations have not passed from a fresh clone, and CI has not been
-  timed on an idle machine.
 
 ## Releases
 
@@ -103,15 +100,12 @@ of commit e41b66a), and it stays buildable from its commit.
 Release 1.5 gives the portrait 62 islands of spare cells within 15 um of
 every logic cell (part A, run 18), and on that layout makes STATUS.busy
 cover an incomplete estimate and ID read 0x464D0003 in metal and vias
-alone, with seven spares and no cell changed (part B, run 19). It is not
-made yet: its first release run, run 20, passed six configurations and
-failed part B's two on stale committed views, fixed in commit 3b2b214. The
-release run from a fresh clone of that commit, run 21, gave SIGNOFF PASS in
-all eight configurations (three run again after a CI run beside it took
-their memory) and passed every own check, but its release bars in the four
-portrait configurations had not ended when this was written (run 21
-record). CI holds release 1.3's files and part A's files and placed
-database to their signed-off builds.
+alone, with seven spares and no cell changed (part B, run 19). Release
+1.5 is the commit that adds the record of run 22, a fresh clone of commit
+76406ae, which gave SIGNOFF PASS in all eight configurations, passed every
+own check, rebuilt the four databases byte for byte and passed the release
+bars in the four portrait configurations. CI holds release 1.3's files and
+part A's files and placed database to their signed-off builds.
 
 ## Build and test
 
@@ -123,8 +117,8 @@ ECO and its busy hand-over check; the base flow through placement repair
 with the frozen check of release 1.3, the equivalence, early sign-off,
 floorplan and scan checks; and the portrait flow with its spare stage
 through placement repair, with the frozen check of part A, the spare check,
-the floorplan check and early sign-off. It passed 16 steps in 11 min 45 s
-beside a release run (run 21 record); it was not timed on an idle machine.
+the floorplan check and early sign-off. It passed 16 steps in 8 min 11 s
+on an idle machine (run 22 record).
 `make signoff` rebuilds the four
 databases from a clean checkout to GDS and runs the complete sign-off in all
 eight configurations and the own checks. Fuzhou-MMSE releases (section 10)
