@@ -35,7 +35,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.2      5f5ef19                            d85ce45       13           12
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
-1.5      the commit with run 22's record    76406ae       22           18, 19
+1.5      e19c220                            76406ae       22           18, 19
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -432,8 +432,8 @@ every own check in one ``make signoff`` (7,709 s), rebuilt the four routed
 databases byte for byte (part A's DEF and GDS equal to their committed
 checksums), found nothing to do in ``make views``, ``make portrait_views``
 and ``make eco2_views``, and passed the release bars in the four portrait
-configurations with nothing open (run 22 record). Release 1.5 is the
-commit that adds the record of run 22, and its figures are those of runs
+configurations with nothing open (run 22 record). Release 1.5 is
+commit e19c220, which adds the record of run 22, and its figures are those of runs
 18 and 19, which run 22 rebuilt.
 
 7.3 Figures

@@ -101,7 +101,7 @@ Release 1.5 gives the portrait 62 islands of spare cells within 15 um of
 every logic cell (part A, run 18), and on that layout makes STATUS.busy
 cover an incomplete estimate and ID read 0x464D0003 in metal and vias
 alone, with seven spares and no cell changed (part B, run 19). Release
-1.5 is the commit that adds the record of run 22, a fresh clone of commit
+1.5 is commit e19c220, which adds the record of run 22, a fresh clone of commit
 76406ae, which gave SIGNOFF PASS in all eight configurations, passed every
 own check, rebuilt the four databases byte for byte and passed the release
 bars in the four portrait configurations. CI holds release 1.3's files and
