@@ -110,3 +110,32 @@ before this run started, with an empty home folder: 16 steps passed, 0
 failed, with ``make ci`` reporting 487 s and the whole script, package
 installation included, 8 min 11 s of wall time. The CI system's own run on
 the same commit passed in 605 s.
+
+6. Earlier releases from their commits
+======================================
+
+After the release run, each earlier release commit was checked out in a
+clone of its own, beside the lock, with a build folder that held only that
+commit's CI run (described below), and built again with its own make rules
+at its own thread count (8). Release 1.4's portrait started from the
+placed database that its CI had built:
+
+=======  =======  =====================  =====================================
+Release  Commit   Built                  Routed DEF, sha256
+=======  =======  =====================  =====================================
+1.0      853593e  ``make gds``           315d748f... (no checksum on record)
+1.1      e3980a6  ``make gds``           31696982... (no checksum on record)
+1.2      5f5ef19  ``make gds``           105a3b9b..., equal to run 22's base
+1.3      9682a79  ``make eco1_gds``      66811f2f..., equal to run 22's ECO
+1.4      2502581  ``make portrait_gds``  c57c13f8..., equal to run 17's
+=======  =======  =====================  =====================================
+
+Each build ended without an error. Each commit's ``make ci`` was run as
+well. In every one the lock check fails, since the lock now also holds
+files that came after that release (release 1.4's, for example, lacks the
+two limit files of part B), and each earlier CI stops at that first
+failure. The checks that ran beside the lock passed in each: design, bench,
+coverage and mutants in releases 1.0 to 1.4, and, in release 1.4, also the
+placement repair, frozen, floorplan and portrait placement steps and, run
+by hand after CI, the scan shift, the equivalence proof and the reset
+simulation. The other steps of releases 1.0 to 1.3's CI were not run.
