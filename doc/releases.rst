@@ -21,7 +21,11 @@ register on it in metal alone (part B). No tag marks a release, and each is name
 and 1.1 stay buildable from their commits, and release 1.2 rebuilds from the
 frozen sources of release 1.3. Release 1.3 rebuilds from the files of
 release 1.5, which CI holds to it, and release 1.4 from its commit. CI holds
-part A's files and placed database to their signed-off build.
+part A's files and placed database to their signed-off build. After run 22,
+releases 1.0 to 1.4 were built again from their commits, and the routed
+DEFs of releases 1.2, 1.3 and 1.4 equalled their records; each earlier
+commit's own CI now fails its lock check, since the lock holds files added
+after it (run 22 record, section 6).
 
 The release commits, the commits that their release runs built and the runs
 that their figures come from are given in the next table. Each built commit
