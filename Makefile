@@ -312,47 +312,47 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS_FLAG)
 	$(GRADE) --only lock,design,bench --out build/signoff_function_g1100 $(SIGNOFF_JOBS_FLAG)
 
-# The whole flow again from synthesis, the ECO of release 1.3 on its routed
-# database, the portrait with spare cells (part A) and its metal-only ECO
-# (part B), then every check of sign-off in the eight configurations, four at
-# a time, and the own checks of the four databases
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_eco1 $(DESIGN)_eco1_g1100 \
-                   $(DESIGN)_portrait $(DESIGN)_portrait_g1100 $(DESIGN)_portrait_eco2 $(DESIGN)_portrait_eco2_g1100
+# The whole flow again from synthesis, the portrait with spare cells (part A)
+# and the link repairs of release 1.6, then every check of sign-off in the six
+# configurations, four at a time, and the own checks of the three databases.
+# The ECOs of releases 1.3 and 1.5 stay buildable from their rules here, and
+# their release build is that of commit 226c778.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_g1100 $(DESIGN)_portrait $(DESIGN)_portrait_g1100 \
+                   $(DESIGN)_portrait_eco3 $(DESIGN)_portrait_eco3_g1100
 SIGNOFF_AT_ONCE := 4
 
 run_signoff_%:
 	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_CORES) / $(SIGNOFF_AT_ONCE) ))
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(PT_BUILD) $(ECO2_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(PT_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
 	$(MAKE) --no-print-directory gds views
-	$(MAKE) --no-print-directory eco1_gds eco1_views
 	$(MAKE) --no-print-directory portrait_gds portrait_views
-	$(MAKE) --no-print-directory eco2_gds eco2_views eco2_synth
+	$(MAKE) --no-print-directory eco3_gds eco3_views
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(addprefix run_signoff_,$(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory check_floorplan_routed stage_report check_views check_sdc_views check_scan check_reset_x \
 	  check_reset_x_netlist ram_gates hold_buffers clock_insertion scan_enable port_paths
-	$(MAKE) --no-print-directory eco1_checks eco1_reports
 	$(MAKE) --no-print-directory portrait_checks portrait_reports portrait_check_spares_routed portrait_frozen \
 	  portrait_frozen_routed
-	$(MAKE) --no-print-directory eco2_checks eco2_reports eco2_stage_report
+	$(MAKE) --no-print-directory eco3_checks eco3_reports eco3_busy
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # CI runs in lanes side by side, each a chain of steps that stops at its
-# first failure. Three lanes read release 1.3's patched sources, which are
-# made first. The layouts and the equivalence proof keep the thread count of
+# first failure. The lanes read release 1.3's and release 1.6's patched
+# sources, which are made first. The layouts and the equivalence proof keep the thread count of
 # the release builds, since the placed databases of the base and of part A
 # are held to those of their releases, and the sign-off checks get four jobs
 # each.
-CI_LANES           := base portrait bench eco1_bench eco2_bench
-ci_lane_base       := place_repair frozen check_floorplan early check_scan equivalence
-ci_lane_portrait   := portrait_place portrait_frozen portrait_check_spares portrait_check_floorplan portrait_early
-ci_lane_bench      := function
-ci_lane_eco1_bench := eco1_function check_reset_x
-ci_lane_eco2_bench := eco2_function eco2_busy
+CI_LANES               := base portrait eco3 bench portrait_bench eco3_bench
+ci_lane_base           := place_repair frozen check_floorplan early check_scan equivalence
+ci_lane_portrait       := portrait_place portrait_frozen portrait_check_spares portrait_check_floorplan portrait_early
+ci_lane_eco3           := eco3_early eco3_check_stages
+ci_lane_bench          := function
+ci_lane_portrait_bench := portrait_function check_reset_x
+ci_lane_eco3_bench     := eco3_function eco3_busy
 CI_SETTINGS        := THREADS=8 SIGNOFF_JOBS=4
 CI_DIR             := build/ci
 
@@ -366,7 +366,7 @@ frozen: $(PLACED).odb
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
-	@$(MAKE) --no-print-directory eco1_src > $(CI_DIR)/eco1_src.log 2>&1 || { cat $(CI_DIR)/eco1_src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1_src eco3_src > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }
 	-@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci_lane_,$(CI_LANES))
 	@steps="$(foreach lane,$(CI_LANES),$(ci_lane_$(lane)))"; passed=0; failed=0; \
 	for step in $$steps; do \
@@ -563,3 +563,4 @@ eco1_function: $(ECO_SRC)/applied
 
 include flow/portrait.mk
 include flow/portrait_eco2.mk
+include flow/portrait_eco3.mk

@@ -10,6 +10,7 @@
 PORTRAIT    := $(DESIGN)_portrait
 PT_BUILD    := build/$(PORTRAIT)
 PT_RTL      := $(ECO_RTL)
+PT_SOURCES  := $(ECO_SRC)/applied
 PT_FINAL    := $(PT_BUILD)/final/final
 PT_PLACED   := $(PT_BUILD)/place_repair/place_repair
 PT_SETTINGS := flow/portrait/settings.tcl flow/settings.tcl
@@ -22,7 +23,7 @@ PT_SETTINGS := flow/portrait/settings.tcl flow/settings.tcl
 
 portrait_synth: $(PT_BUILD)/synth/synth.v
 
-$(PT_BUILD)/synth/synth.v: $(ECO_SRC)/applied constraints/func.sdc tools/synth.tcl $(PERIOD_STAMP)
+$(PT_BUILD)/synth/synth.v: $(PT_SOURCES) constraints/func.sdc tools/synth.tcl $(PERIOD_STAMP)
 	@mkdir -p $(PT_BUILD)/logs
 	$(call synthesize,$(PT_BUILD)/synth,$(DESIGN),$(LANES),constraints/func.sdc,$(PT_RTL))
 
@@ -135,6 +136,7 @@ portrait_check_floorplan_routed: $(PT_FINAL).odb
 
 # The stage check reads the derivative's own stage table
 PT_STAGES_TABLE := STAGE_TABLE=doc/stages_portrait.rst STAGE_SECTION=1 STAGE_SOURCE="the stage table of the portrait"
+PT_STAGE_REPORT := doc/stage_slack_portrait.rst
 
 .PHONY: portrait_check_stages portrait_check_stages_cts portrait_stage_report
 
@@ -143,7 +145,7 @@ portrait_check_stages: $(PT_PLACED).odb
 	@grep "^stage" $(PT_BUILD)/logs/check_stages.log
 
 portrait_stage_report: $(PT_FINAL).odb
-	BUILD_DIR=$(PT_BUILD) $(PT_STAGES_TABLE) CHECK_DESIGN=final CHECK_REPORT=doc/stage_slack_portrait.rst \
+	BUILD_DIR=$(PT_BUILD) $(PT_STAGES_TABLE) CHECK_DESIGN=final CHECK_REPORT=$(PT_STAGE_REPORT) \
 	  $(call layout,scripts/check_stages.tcl,$(PT_BUILD)/logs/stage_report.log)
 	@grep "^stage\|^clock" $(PT_BUILD)/logs/stage_report.log
 

@@ -36,3 +36,20 @@ plant_eco2_old_id:
 # An active shape of a placed cell moved in the ECO's GDS
 plant_eco2_active:
 	$(PYTHON) $(FAULTS)/../masks/alter.py --gds $(ECO2_FINAL).gds --out $(ECO2_FINAL).gds --top $(DESIGN) --change active
+
+.PHONY: plant_eco3_ready_late plant_eco3_no_abandon plant_eco3_out_load
+
+# The revision's H port closes its link only under the unit's reset
+plant_eco3_ready_late:
+	grep -q "h_ready    <= rst_n_pin & " $(ECO3_SRC)/rtl/fzm_h_port.sv
+	sed -i "s/h_ready    <= rst_n_pin & /h_ready    <= /" $(ECO3_SRC)/rtl/fzm_h_port.sv
+
+# The revision's H port never abandons an estimate
+plant_eco3_no_abandon:
+	grep -q "assign abandon = in_estimate" $(ECO3_SRC)/rtl/fzm_h_port.sv
+	sed -i "s/assign abandon = in_estimate/assign abandon = 1'b0 \& in_estimate/" $(ECO3_SRC)/rtl/fzm_h_port.sv
+
+# The revision's output register loads at the edge where the reset acts
+plant_eco3_out_load:
+	grep -q "assign out_load  = rst_n & " $(ECO3_SRC)/rtl/fzm_apply.sv
+	sed -i "s/assign out_load  = rst_n & /assign out_load  = /" $(ECO3_SRC)/rtl/fzm_apply.sv
