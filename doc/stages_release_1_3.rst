@@ -94,3 +94,23 @@ A6     Sum and slice     ``u_apply.first_half*``,   ``u_apply.g_layer*``,      e
                          ``u_apply.second_half*``   ``u_apply.eq_data*``,      with the bound modulation, output word
                                                     ``u_apply.skid_data*``     select
 =====  ================  =========================  =========================  ============================================  =========
+
+1.3 G write
+-----------
+
+The G write stage is given in the next table. It starts at the engine's
+write-back registers and at the apply unit's registers that choose between
+a read and a write of the G buffer (``hold_block`` is ``port_block``), and
+ends at the pins of the five G buffer SRAMs and the enables of their clock
+gates. The filter latency ends with it. Its window is that of the row
+address stage A2.
+
+=====  ================  ===================================  ================================  ============================================  =========
+Stage  Name              From                                 To                                Work                                          Window ps
+=====  ================  ===================================  ================================  ============================================  =========
+G1     G write           ``u_filter_engine.g_wr_*``,          ``u_g_buffer.g_bank*``            bank and line of the block, compare with the  509 - 709
+                         ``u_apply.rd_bank*``,                                                  rows under read, read or write address,
+                         ``u_apply.rd_valid*``,                                                 bank enable, SRAM and clock gate setup
+                         ``u_apply.hold_valid*``,
+                         ``u_apply.port_block*``
+=====  ================  ===================================  ================================  ============================================  =========
