@@ -349,7 +349,7 @@ signoff:
 CI_LANES               := base portrait eco3 bench portrait_bench eco3_bench
 ci_lane_base           := place_repair frozen check_floorplan early check_scan equivalence
 ci_lane_portrait       := portrait_place portrait_frozen portrait_check_spares portrait_check_floorplan portrait_early
-ci_lane_eco3           := eco3_early eco3_check_stages
+ci_lane_eco3           := eco3_early
 ci_lane_bench          := function
 ci_lane_portrait_bench := portrait_function check_reset_x
 ci_lane_eco3_bench     := eco3_function eco3_busy

@@ -1,5 +1,5 @@
 diff --git a/tb/fzm_tb.sv b/tb/fzm_tb.sv
-index 485ff0f..f8c66a1 100644
+index 485ff0f..72e10e6 100644
 --- a/tb/fzm_tb.sv
 +++ b/tb/fzm_tb.sv
 @@ -135,6 +135,7 @@ module fzm_tb;
@@ -136,7 +136,7 @@ index 485ff0f..f8c66a1 100644
      configure(1'b1, 1'b1, MOD_QAM64);
  
      // Core reset three columns into an estimate
-@@ -2538,35 +2567,334 @@ module fzm_tb;
+@@ -2538,35 +2567,351 @@ module fzm_tb;
      core_reset_pulse(20);
      after_reset(80, "in an estimate");
  
@@ -259,6 +259,23 @@ index 485ff0f..f8c66a1 100644
 +    apb_expect(ADDR_COUNT_DROPPED, 32'h0, "COUNT_DROPPED after a one-cycle reset");
 +    apb_expect(ADDR_ERRORS, 32'h1 << ERR_NO_FILTER, "ERRORS after a one-cycle reset");
 +    check_status("one-cycle reset beside the links");
++
++    // Resets that act as a word reaches the empty output register, which
++    // loads at edge a + 12 for a vector accepted at edge a. eq_data must
++    // hold through each of them.
++    for (int offset = 9; offset <= 13; offset++) begin
++      void'(push_estimate(200 + offset, make_channel(200 + offset, 4, 0)));
++      wait_idle();
++      probe = push_block_vector(200 + offset);
++      wait_serial_rx(probe);
++      drive_point();
++      while (cycle + 1 < rx_accept_cycle[probe] + offset)
++        drive_point();
++      rst_n = 1'b0;
++      drive_point();
++      rst_n = 1'b1;
++    end
++    wait_idle();
 +  endtask
 +
 +  // Resets of one to four cycles at random points of random traffic. Each
@@ -481,7 +498,7 @@ index 485ff0f..f8c66a1 100644
    // ==========================================================================
    // Test selection
    // ==========================================================================
-@@ -2600,6 +2928,9 @@ module fzm_tb;
+@@ -2600,6 +2945,9 @@ module fzm_tb;
        "registers":        test_registers();
        "incomplete":       test_incomplete();
        "incomplete_reset": test_incomplete_reset();
