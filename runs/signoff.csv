@@ -125,6 +125,42 @@ fuzhou_mmse_portrait_eco2_g1100,setup_slack_ns,0.04788
 fuzhou_mmse_portrait_eco2_g1100,synth_cells,48157
 fuzhou_mmse_portrait_eco2_g1100,timed_endpoints,40498
 fuzhou_mmse_portrait_eco2_g1100,wire_length_um,478054
+fuzhou_mmse_portrait_eco3,bench_apply_latency,13
+fuzhou_mmse_portrait_eco3,bench_filter_latency,131
+fuzhou_mmse_portrait_eco3,bench_slot_cycles,18630
+fuzhou_mmse_portrait_eco3,bench_vector_interval,8
+fuzhou_mmse_portrait_eco3,cell_area_um2,7874.59
+fuzhou_mmse_portrait_eco3,core_area_um2,39278.4
+fuzhou_mmse_portrait_eco3,die_area_um2,40157.3
+fuzhou_mmse_portrait_eco3,die_aspect,1.5
+fuzhou_mmse_portrait_eco3,excepted_endpoints,456
+fuzhou_mmse_portrait_eco3,exceptions,9
+fuzhou_mmse_portrait_eco3,hold_slack_ns,0.003649
+fuzhou_mmse_portrait_eco3,max_delays_ns,1
+fuzhou_mmse_portrait_eco3,period_ns,1
+fuzhou_mmse_portrait_eco3,power_mw,42.3339
+fuzhou_mmse_portrait_eco3,setup_slack_ns,0.126052
+fuzhou_mmse_portrait_eco3,synth_cells,48258
+fuzhou_mmse_portrait_eco3,timed_endpoints,40548
+fuzhou_mmse_portrait_eco3,wire_length_um,472467
+fuzhou_mmse_portrait_eco3_g1100,bench_apply_latency,13
+fuzhou_mmse_portrait_eco3_g1100,bench_filter_latency,131
+fuzhou_mmse_portrait_eco3_g1100,bench_slot_cycles,18630
+fuzhou_mmse_portrait_eco3_g1100,bench_vector_interval,8
+fuzhou_mmse_portrait_eco3_g1100,cell_area_um2,7874.59
+fuzhou_mmse_portrait_eco3_g1100,core_area_um2,39278.4
+fuzhou_mmse_portrait_eco3_g1100,die_area_um2,40157.3
+fuzhou_mmse_portrait_eco3_g1100,die_aspect,1.5
+fuzhou_mmse_portrait_eco3_g1100,excepted_endpoints,456
+fuzhou_mmse_portrait_eco3_g1100,exceptions,9
+fuzhou_mmse_portrait_eco3_g1100,hold_slack_ns,0.003649
+fuzhou_mmse_portrait_eco3_g1100,max_delays_ns,0.909
+fuzhou_mmse_portrait_eco3_g1100,period_ns,0.909
+fuzhou_mmse_portrait_eco3_g1100,power_mw,43.3916
+fuzhou_mmse_portrait_eco3_g1100,setup_slack_ns,0.035052
+fuzhou_mmse_portrait_eco3_g1100,synth_cells,48258
+fuzhou_mmse_portrait_eco3_g1100,timed_endpoints,40548
+fuzhou_mmse_portrait_eco3_g1100,wire_length_um,472467
 fuzhou_mmse_portrait_g1100,bench_apply_latency,13
 fuzhou_mmse_portrait_g1100,bench_filter_latency,131
 fuzhou_mmse_portrait_g1100,bench_slot_cycles,18630
