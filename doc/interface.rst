@@ -67,18 +67,22 @@ and while ``eq_valid`` is 1 and ``eq_ready`` is 0.
 -------------
 
 An estimate is four consecutive H columns with the same block index, taken
-as columns 0 to 3 (layers 0 to 3) in order of acceptance. ``h_ready`` is 0
-while the core is in reset, before the core has received its configuration
-after a reset, while ``enable`` is 0, and while the H buffer cannot take a
-word. The modulation and the unbias bit in force in the core when an
+as columns 0 to 3 (layers 0 to 3) in order of acceptance. An estimate of
+which one to three columns have been accepted is abandoned when ``h_valid``
+is 0 in 1,024 consecutive cycles after its latest column (section 5).
+``h_ready`` is 0 while the core is in reset and in the cycle that follows
+any edge that samples ``rst_n`` low (section 6.1), before the core has
+received its configuration after a reset, while ``enable`` is 0, and while
+the H buffer cannot take a word. The modulation and the unbias bit in force in the core when an
 estimate's first column is accepted are those of that estimate.
 
 3.2 Received vectors
 --------------------
 
 ``rx_ready`` is 1 only in a cycle in which the apply unit can take a vector
-at once. It is 0 while the core is in reset, before the configuration has
-been received, while ``enable`` is 0, while a vector waits for its estimate,
+at once. It is 0 while the core is in reset and in the cycle that follows
+any edge that samples ``rst_n`` low, before the configuration has been
+received, while ``enable`` is 0, while a vector waits for its estimate,
 and while the output side could not take the result at the fixed latency.
 Without contention a vector is accepted every 8 cycles. A vector accepted
 at edge n has its output word offered so that ``eq_valid`` is first sampled 1
@@ -120,7 +124,7 @@ The state changes on these events:
 - Last row of an estimate of b written: pending is lowered by 1, written is
   set, and mod takes the estimate's modulation.
 - Estimate of b dropped after its first column raised pending (disagreeing
-  columns, section 5): pending is lowered by 1 and written is cleared, so that
+  columns or an abandoned estimate, section 5): pending is lowered by 1 and written is cleared, so that
   no later vector uses an older filter of b. It stays clear until a later
   estimate of b has been written.
 
@@ -186,6 +190,12 @@ gives each case, its outcome and the sticky bit and counter that record it.
      - all four columns discarded
      - third_pending
      - DROPPED
+   * - estimate of which one to three columns were accepted, followed by
+       1,024 consecutive cycles with ``h_valid`` 0
+     - partial estimate dropped at the edge that ends the 1,024th cycle; a
+       vector waiting for it gives an all-zero output
+     - disagree
+     - DROPPED
    * - H buffer full
      - ``h_ready`` 0 until a word is free
      - none
@@ -213,6 +223,15 @@ Columns being discarded after a third pending estimate are the three words
 that follow its first column, as long as they carry its block index; a word
 with another index ends the discard and is taken as a first column.
 
+The 1,024 cycles of an abandoned estimate are counted from the edge that
+accepted its latest column, and a cycle with ``h_valid`` 1 starts the count
+again whether or not ``h_ready`` is 1. A source that has offered a column
+and waits for ``h_ready`` therefore never loses its estimate. The drop is
+that of a partial estimate ended by another block's column, so a vector
+waiting for the estimate is released with an all-zero output and the vector
+link moves on. A third pending estimate that is abandoned is discarded with
+no further count.
+
 6. Resets
 =========
 
@@ -224,7 +243,11 @@ Each reset acts on its own domain only.
 ``rst_n`` is sampled by a register in each unit and acts on the core from the
 second edge at which it is sampled low, so a low pulse of one cycle resets the
 core. While the core is in reset, ``h_ready``,
-``rx_ready`` and ``eq_valid`` are 0. A core reset empties the H buffer,
+``rx_ready`` and ``eq_valid`` are 0. ``h_ready`` and ``rx_ready`` are also 0
+in the cycle that follows the first edge that samples ``rst_n`` low, so no
+transfer on either input link completes at the edge after it. A word offered
+then is held by its source and accepted once the configuration has
+returned, and a transfer that completed at the first edge is work in flight. A core reset empties the H buffer,
 the engine, the apply unit and the output buffer (work in flight is lost
 without an output), clears the per-block state, the sticky errors and the
 counters, and clears the core's copy of the configuration. After ``rst_n``
@@ -265,7 +288,7 @@ ignored. The register map is given below.
 =======  ==================  ====  ===========  ===============================================
 Offset   Name                Type  Reset        Fields
 =======  ==================  ====  ===========  ===============================================
-0x000    ID                  RO    0x464D0003   identifier (0x464D0002 in release 1.3's revision)
+0x000    ID                  RO    0x464D0004   identifier (earlier revisions below)
 0x004    CONTROL             RW    0x00000002   [0] enable, [1] unbias
 0x008    MODULATION          RW    0x00000000   [1:0] code: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
 0x00C    STATUS              RO    0x00000000   [0] core_ready, [1] busy
@@ -295,13 +318,30 @@ computation (block specification, sections 4 and 9.1). Like the other
 counters and ERRORS bits, both are cleared by CLEAR and by a core reset, and
 the core keeps them through an APB reset (section 6.2).
 
-ID tells the revisions apart. The revision of the portrait's metal-only ECO
-of release 1.5 reads 0x464D0003, and differs from release 1.3's only in
-STATUS.busy (below). Release 1.3, the portrait derivative of release 1.4 and
-its spare-cell revision of release 1.5 keep release 1.3's revision and read
-0x464D0002. Releases 1.0 to 1.2 read 0x464D0001, have no COUNT_FILTER_SAT
-(an access to 0x02C gives ``pslverr``) and read ERRORS[6] as 0. The
-revisions behave alike in every other respect.
+ID tells the revisions apart, as the next table gives. Each revision
+behaves as the one before it in every respect that the table does not name.
+
+==========  ===========================================  =====================================================
+ID          Layouts                                      Change from the revision before
+==========  ===========================================  =====================================================
+0x464D0001  releases 1.0 to 1.2                          none; no COUNT_FILTER_SAT (an access to 0x02C gives
+                                                         ``pslverr``), and ERRORS[6] reads 0
+0x464D0002  release 1.3, the portrait of release 1.4     COUNT_FILTER_SAT and ERRORS[6]
+            and part A of release 1.5
+0x464D0003  part B of release 1.5                        STATUS.busy covers an incomplete estimate (below)
+0x464D0004  release 1.6                                  ``h_ready`` and ``rx_ready`` 0 after the first edge
+                                                         that samples ``rst_n`` low (section 6.1), ``eq_data``
+                                                         held as a core reset acts, and an abandoned estimate
+                                                         dropped (section 5)
+==========  ===========================================  =====================================================
+
+Before revision 0x464D0004 the two ready signals fall only at the second
+edge of a core reset, so a column and a vector accepted at that edge are
+lost with no output, error or count, and ``eq_data`` can take a new word at
+the edge at which the reset acts, while ``eq_valid`` falls. An abandoned
+estimate then stays open
+until another column arrives, and a vector that waits for it holds
+``rx_ready`` at 0 until then.
 
 CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
 of the access. STATUS, ERRORS and the counters are a snapshot of the core that
@@ -311,20 +351,22 @@ committed estimate or reads one, or the engine, the apply unit or the output
 buffer holds work. In revision 0x464D0002 the columns of an estimate that is
 not yet complete do not make the core busy.
 
-In revision 0x464D0003 busy is also 1 while the H port holds an incomplete
-estimate: from the acceptance of its first column until its fourth column is
-accepted, until it is dropped (a column of another block, or a column whose
-block is 273 or more, before its fourth column; section 5) or until its
-fourth column is discarded (a third pending estimate, section 5). A core
+From revision 0x464D0003 on, busy is also 1 while the H port holds an
+incomplete estimate: from the acceptance of its first column until its
+fourth column is accepted, until it is dropped (a column of another block, a
+column whose block is 273 or more, or, in revision 0x464D0004, its
+abandonment; section 5) or until its fourth column is discarded (a third
+pending estimate, section 5). A core
 reset ends it too. The terms hand over without a gap: from the acceptance of
 the first column of an estimate that completes until the core has written
 the last row of its filter, the core's snapshot never holds busy 0, so
 software that reads 0 knows that no accepted column is in the core.
 
-An estimate that its source abandons after one to three columns, with no
-further column on the H link, holds busy at 1 until another column arrives.
-Software that waits for busy to read 0 before a core reset or a change of
-MODULATION therefore waits at most 50 us, the slot budget of the upstream
-symbol buffer, and may then reset the core anyway. The core reset then
+An estimate that its source abandons after one to three columns holds busy
+at 1 until it is dropped 1,024 cycles after its latest column in revision
+0x464D0004, and until another column arrives in revision 0x464D0003.
+Software for revision 0x464D0003 that waits for busy to read 0 before a core
+reset or a change of MODULATION therefore waits at most 50 us, the slot
+budget of the upstream symbol buffer, and may then reset the core anyway. The core reset then
 discards the columns of the incomplete estimate, as every core reset does
 (section 6.1), and they no longer hold busy at 1.

@@ -268,9 +268,10 @@ is stored with it.
 ----------
 
 The H link has a skid buffer of two entries. ``h_ready`` is a register. It is
-1 when the core held a configuration with enable 1 in the cycle before and at
-most one entry will be occupied after the edge, so the link runs at one word
-a cycle while the H buffer takes a word a cycle.
+1 when the core held a configuration with enable 1 in the cycle before, the
+``rst_n`` pin was 1 at the edge, and at most one entry will be occupied after
+the edge, so the link runs at one word a cycle while the H buffer takes a
+word a cycle.
 
 Each accepted word is classified in the cycle in which it is accepted, from
 its block index and the estimate in progress, and enters the skid buffer with
@@ -290,7 +291,18 @@ index below 273               none, or another block          first column of a 
                                                               rolled back and dropped
 same index                    columns 0 to 2 accepted         next column, and the fourth commits
                                                               the estimate
+none, ``h_valid`` 0 in 1,024  columns 0 to 2 accepted         partial estimate rolled back and
+consecutive cycles                                            dropped
 ============================  ==============================  =====================================
+
+A counter of 10 bits counts the cycles with ``h_valid`` 0 while an estimate
+is in progress, and restarts at every cycle with ``h_valid`` 1. When it
+reaches 1,023 in a cycle with ``h_valid`` 0, the H port ends the estimate at
+that cycle's edge, 1,024 cycles after the edge that accepted its latest
+column. The abandonment takes a skid buffer entry whose command rolls the
+estimate back and writes nothing, as a word with index 273 or more does, and
+waits while both entries are occupied. No word is accepted in that cycle,
+because ``h_valid`` is 0.
 
 An estimate that is dropped sets disagree, counts in DROPPED, lowers its
 block's pending count and clears its written bit. A third pending estimate is
@@ -346,7 +358,7 @@ Event             Source                      Cycle
 ================  ==========================  =====================================================
 first column      H port                      after the edge that accepted the first column
 drop              H port                      after the edge that accepted the word that ended the
-                                              partial estimate
+                                              partial estimate, or that abandoned it
 written           engine and G buffer         the cycle of the last row's write handshake
 ================  ==========================  =====================================================
 
@@ -769,6 +781,7 @@ n + 1 when all of the conditions in the next table hold in cycle n.
 Condition in cycle n                              Reason
 ================================================  ============================================
 ``enable`` is 1 and the core is configured        links stop at a transfer boundary
+the ``rst_n`` pin is 1                            no vector accepted as the core resets
 no vector is accepted at edge n + 1               one vector per slot
 the port register is free in cycle n + 1          the vector in it reads its block to cycle 7
 buffered words and vectors in flight are 1 or 0   a finished word always finds an entry
@@ -1068,8 +1081,10 @@ drives the unit's reset net. A low sample at edge n therefore resets every
 core register at edge n + 1, which is the second edge at which a reset of
 two or more cycles is sampled low. A low pulse of a single cycle also resets
 the core. After the first high sample at edge m the core runs from edge
-m + 1. A transfer accepted at edge n or n + 1 is lost with the rest of the
-work in flight. The gates of the sequencer's per-block state (section 14.6)
+m + 1. The ready registers of the H link and the vector link also sample the
+pin, so ``h_ready`` and ``rx_ready`` are 0 in every cycle that follows an edge
+that samples ``rst_n`` low and no transfer is accepted at edge n + 1. A
+transfer accepted at edge n is lost with the rest of the work in flight. The gates of the sequencer's per-block state (section 14.6)
 open under the unit's reset, so that state resets as it did on the free
 clock. The SRAMs hold no reset state.
 
@@ -2069,3 +2084,36 @@ outline and the power mesh layers M8, M9 and their vias. Its goals are 0
 cells added, removed, moved and resized and the 18 nets of section 18.2. A
 report compares the ECO's GDS with part A's layer by layer, and fails when
 any layer below M1 changed.
+
+19. Link repairs of release 1.6
+===============================
+
+Release 1.6 makes the revision 0x464D0004 of the interface specification
+(section 7) from the sources of section 18, with three changes. The ready
+registers of the H link and the vector link also take the ``rst_n`` pin
+(section 13.2). The H port abandons an estimate that no column has followed
+for 1,024 cycles (section 8.1). The output register of the apply unit does
+not load at an edge where the unit's reset acts, so ``eq_data`` holds while
+``eq_valid`` falls. The ID reads 0x464D0004.
+
+19.1 Layout
+-----------
+
+The abandonment adds a counter of ten flip-flops to the H port and a second
+source of skid buffer entries, which would need ten spare flip-flops joined
+to the clock tree and the scan chains and a carry chain across as many
+islands. The revision is therefore laid out afresh by the stage scripts of
+sections 16 and 17 from its patched sources, with the outline, SRAM rows,
+pins, power grid and spare grid of part A. Its abstract holds the same pins,
+obstructions and supply straps as part B's, so a top level that placed the
+portrait places it without change. Two configurations judge the layout, at
+1.0 ns and at 0.909 ns, against the limits of part B.
+
+19.2 Register stages
+--------------------
+
+The stage check of the revision reads the portrait's stage table (Register
+stages of the portrait), which holds the G write stage G1 of section 11.3.
+On the routed database all 18 stages have positive slack at 0.909 ns, from
+27.5 to 233.8 ps (spread 206.3 ps, Stage slack of release 1.6). On the
+placed database H1 lies below its window, at 480.4 ps against 509 ps.
