@@ -990,12 +990,14 @@ stage.
 ------------
 
 The G write stage is given in the next table. It starts at the engine's
-write-back registers and at the apply unit's registers that choose between
-a read and a write of the G buffer (``hold_block`` is ``port_block``), and
-ends at the pins of the five G buffer SRAMs and the enables of their clock
-gates. It holds the bank and line of ``g_wr_block``, the compare with the
-rows under read (section 10.5) and the choice of read or write address, and
-the filter latency ends with it. Its window is that of stage A2.
+write-back registers and at the apply unit's registers that choose between a
+read and a write of the G buffer, and ends at the pins of the five G buffer
+SRAMs and the enables of their clock gates. It holds the bank and line of
+``g_wr_block``, the compare with the rows under read (section 10.5) and the
+choice of read or write address, and the filter latency ends with it. Its
+window is that of stage A2. The rows under read are named by ``hold_block``,
+which is the port register ``port_block``, and its paths to the SRAMs belong
+to stage A2.
 
 =====  ================  ===================================  ================================  ============================================  =========
 Stage  Name              From                                 To                                Work                                          Window ps
@@ -1003,8 +1005,7 @@ Stage  Name              From                                 To                
 G1     G write           ``u_filter_engine.g_wr_*``,          ``u_g_buffer.g_bank*``            bank and line of the block, compare with the  509 - 709
                          ``u_apply.rd_bank*``,                                                  rows under read, read or write address,
                          ``u_apply.rd_valid*``,                                                 bank enable, SRAM and clock gate setup
-                         ``u_apply.hold_valid*``,
-                         ``u_apply.port_block*``
+                         ``u_apply.hold_valid*``
 =====  ================  ===================================  ================================  ============================================  =========
 
 12. Memories
