@@ -124,9 +124,10 @@ The state changes on these events:
 - Last row of an estimate of b written: pending is lowered by 1, written is
   set, and mod takes the estimate's modulation.
 - Estimate of b dropped after its first column raised pending (disagreeing
-  columns or an abandoned estimate, section 5): pending is lowered by 1 and written is cleared, so that
-  no later vector uses an older filter of b. It stays clear until a later
-  estimate of b has been written.
+  columns or an abandoned estimate, section 5): pending is lowered by 1 and
+  written is cleared, so that no later vector uses a filter of b written
+  before the dropped estimate. The next written event of b sets it again,
+  also when it completes an older estimate that was still pending.
 
 4.2 Binding
 -----------
@@ -235,26 +236,29 @@ no further count.
 6. Resets
 =========
 
-Each reset acts on its own domain only.
+Each reset acts on its own domain only. At power-up both resets start low,
+and ``rst_n`` rises only after ``presetn`` has been sampled low at two edges
+of ``pclk``.
 
 6.1 Core reset
 --------------
 
-``rst_n`` is sampled by a register in each unit and acts on the core from the
-second edge at which it is sampled low, so a low pulse of one cycle resets the
-core. While the core is in reset, ``h_ready``,
-``rx_ready`` and ``eq_valid`` are 0. ``h_ready`` and ``rx_ready`` are also 0
-in the cycle that follows the first edge that samples ``rst_n`` low, so no
-transfer on either input link completes at the edge after it. A word offered
-then is held by its source and accepted once the configuration has
-returned, and a transfer that completed at the first edge is work in flight. A core reset empties the H buffer,
-the engine, the apply unit and the output buffer (work in flight is lost
-without an output), clears the per-block state, the sticky errors and the
-counters, and clears the core's copy of the configuration. After ``rst_n``
-rises, the APB side sends the configuration again. ``h_ready`` and
-``rx_ready`` can rise only after it has arrived, within 64 core cycles of
-the first edge at which ``rst_n`` is sampled high. A word offered in the
-first cycle after the reset is held by the source and accepted then.
+``rst_n`` is sampled by a register in each unit and acts on the core from
+the second edge at which it is sampled low, so a low pulse of one cycle
+resets the core. While the core is in reset, ``h_ready``, ``rx_ready`` and
+``eq_valid`` are 0. ``h_ready`` and ``rx_ready`` are also 0 in the cycle
+that follows the first edge that samples ``rst_n`` low, so no transfer on
+either input link completes at the edge after it. A word offered then is
+held by its source and accepted once the configuration has returned, and a
+transfer that completed at the first edge is work in flight. A core reset
+empties the H buffer, the engine, the apply unit and the output buffer (work
+in flight is lost without an output), clears the per-block state, the sticky
+errors and the counters, and clears the core's copy of the configuration.
+After ``rst_n`` rises, the APB side sends the configuration again.
+``h_ready`` and ``rx_ready`` can rise only after it has arrived, within 64
+core cycles of the first edge at which ``rst_n`` is sampled high. A word
+offered in the first cycle after the reset is held by the source and
+accepted then.
 
 The APB side is unaffected by a core reset. Its registers keep their values,
 APB accesses complete as usual, STATUS.core_ready reads 0 until the
@@ -267,13 +271,16 @@ core sends new ones.
 While ``presetn`` is 0, ``pready`` is 0 and no access completes. The APB
 reset acts when ``presetn`` is sampled low at two consecutive edges of
 ``pclk``, so a single low sample resets nothing, although ``pready`` is 0 in
-the cycle that follows it. The APB reset sets CONTROL, MODULATION and the APB
-side's copy of the core's status to their reset values. After ``presetn`` rises, the APB side sends its
-configuration to the core, so that the core then runs with ``enable`` 0:
-both links stop accepting at the next transfer boundary, and estimates and
-vectors already accepted complete. The core's per-block state, counters and
-errors are not changed by the APB reset. An access may start in the first
-cycle after ``presetn`` rises.
+the cycle that follows it. The APB reset sets CONTROL, MODULATION and the
+APB side's copy of the core's status to their reset values. After
+``presetn`` rises, the APB side sends its configuration to the core, so that
+the core then runs with ``enable`` 0: both links stop accepting at the next
+transfer boundary, and estimates and vectors already accepted complete. A
+CONTROL, MODULATION or CLEAR write that has not reached the core when the
+APB reset acts may be lost. The reset configuration reaches the core within
+12 ``pclk`` cycles after ``presetn`` rises. The core's per-block state,
+counters and errors are not changed by the APB reset. An access may start in
+the first cycle after ``presetn`` rises.
 
 7. APB registers
 ================
@@ -312,6 +319,11 @@ Bits not listed read 0 and are ignored on writes. Writes to ID, STATUS,
 ERRORS, the counters and the constants give ``pslverr``; a read of CLEAR
 reads 0. The counters saturate at 0xFFFF.
 
+COUNT_VECTORS, and COUNT_ZERO for an all-zero word, count a vector when its
+word enters the output buffer, 12 cycles after its acceptance or release and
+before it is taken. ERRORS.rx_index is set at the vector's lookup, and
+no_filter at its lookup or at its release by a drop.
+
 COUNT_FILTER_SAT and ERRORS[6] record the same event, the last row written
 of an estimate in which saturation changed a stored value of the filter
 computation (block specification, sections 4 and 9.1). Like the other
@@ -345,7 +357,9 @@ until another column arrives, and a vector that waits for it holds
 
 CONTROL and MODULATION take effect in the core within 12 ``pclk`` cycles
 of the access. STATUS, ERRORS and the counters are a snapshot of the core that
-is at most 12 ``pclk`` cycles old. core_ready is 1 when the core holds a
+is at most 12 ``pclk`` cycles old. For 12 ``pclk`` cycles after ``presetn``
+rises they can also read their reset values or a snapshot taken up to 12
+``pclk`` cycles before the APB reset acted. core_ready is 1 when the core holds a
 configuration. busy is 1 while the H port holds a word, the H buffer holds a
 committed estimate or reads one, or the engine, the apply unit or the output
 buffer holds work. In revision 0x464D0002 the columns of an estimate that is

@@ -655,8 +655,11 @@ intervals.
 9.5 Contention
 --------------
 
-The slot counter waits at slot 0 while no block is in flight, so an estimate
-that finds the engine idle is taken at once. The engine raises ``est_take``
+A block is in flight for two intervals from its take. The slot counter
+waits at slot 0 while no block is in flight, so an estimate that arrives
+then is taken at once, and one that arrives up to 2I - L - 1 cycles after
+the last row of the only block in flight (5 cycles at LANES 2 and 3, 1 at
+LANES 4) waits for the next slot 0. The engine raises ``est_take``
 only in slot 0, while ``est_ready`` is 1 and the next context is free, and
 contexts are taken in turn. An estimate that arrives while a block is in
 flight waits for the next slot 0, up to I - 1 cycles. That wait counts as
@@ -1146,9 +1149,11 @@ The status message of release 1.3 is 17 bits wider than that of release 1.2
 (COUNT_FILTER_SAT and ERRORS[6]), and its handshake is unchanged.
 
 A handshake takes about six ``pclk`` cycles from request to request. A
-CONTROL or MODULATION write therefore reaches the core within eight ``pclk``
-cycles of its setup phase, and the status copy read over APB is at most ten
-``pclk`` cycles old. The clear bit travels in one message only and is
+CONTROL or MODULATION write that no APB reset follows therefore reaches the
+core within eight ``pclk`` cycles of its setup phase, and the status copy
+read over APB is at most ten ``pclk`` cycles old, except in the 12 ``pclk``
+cycles after ``presetn`` rises (interface specification, sections 6.2 and
+7). The clear bit travels in one message only and is
 dropped from the sender's copy once that message is loaded.
 
 After a core reset the status sender waits 31 core cycles before its first
