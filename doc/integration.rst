@@ -343,8 +343,11 @@ estimate is dropped.
 Both resets are synchronous and active low, and each acts on its own domain
 only. The top level drives each from a register on the same clock and keeps
 that clock running while the reset is low. A low pulse of one cycle on
-``rst_n`` resets the core. No port accepts a transfer while the logic behind
-it is in reset.
+``rst_n`` resets the core. In release 1.6 no port accepts a transfer while
+the logic behind it is in reset; earlier revisions take one more column and
+vector at the edge after the first low sample (interface specification,
+section 7). At power-up both resets start low, and ``rst_n`` rises only
+after ``presetn`` has been sampled low at two edges of ``pclk``.
 
 After ``rst_n`` the core holds no configuration. The APB side sends it again,
 and ``h_ready`` and ``rx_ready`` can rise within 64 core cycles of the first
@@ -579,22 +582,26 @@ the views of one configuration only, since both define the cell
 ``fuzhou_mmse``. The views that serve each configuration are given in the
 next table.
 
-==================================  ==========================  ==============================================  ==========================================
-Configuration                       Layout                      Abstract                                        Timing models (library names)
-==================================  ==========================  ==============================================  ==========================================
-``fuzhou_mmse``,                    release 1.2                 ``views/fuzhou_mmse.lef``                       ``views/fuzhou_mmse_ss.lib``, ``_ff.lib``
-``fuzhou_mmse_g1100``                                                                                           (``fuzhou_mmse_ss``, ``fuzhou_mmse_ff``)
-``fuzhou_mmse_eco1``,               release 1.3, ECO on         ``views/fuzhou_mmse.lef``                       ``views/release_1_3/fuzhou_mmse_ss.lib``,
-``fuzhou_mmse_eco1_g1100``          release 1.2                                                                 ``_ff.lib`` (``fuzhou_mmse_ss``,
-                                                                                                                ``fuzhou_mmse_ff``)
-``fuzhou_mmse_portrait``,           release 1.5 part A,         ``views/portrait/fuzhou_mmse_portrait.lef``     ``views/portrait/fuzhou_mmse_portrait_ss.lib``,
-``fuzhou_mmse_portrait_g1100``      portrait with spare cells                                                   ``_ff.lib`` (``fuzhou_mmse_portrait_ss``,
-                                                                                                                ``fuzhou_mmse_portrait_ff``)
-``fuzhou_mmse_portrait_eco2``,      release 1.5 part B,         ``views/portrait_eco2/``                        ``views/portrait_eco2/``
-``fuzhou_mmse_portrait_eco2_g1100`` metal-only ECO on part A    ``fuzhou_mmse_portrait_eco2.lef``               ``fuzhou_mmse_portrait_eco2_ss.lib``, ``_ff.lib``
-                                                                                                                (``fuzhou_mmse_portrait_eco2_ss``,
-                                                                                                                ``fuzhou_mmse_portrait_eco2_ff``)
-==================================  ==========================  ==============================================  ==========================================
+====================================  ==========================  ==============================================  ==========================================
+Configuration                         Layout                      Abstract                                        Timing models (library names)
+====================================  ==========================  ==============================================  ==========================================
+``fuzhou_mmse``,                      release 1.2                 ``views/fuzhou_mmse.lef``                       ``views/fuzhou_mmse_ss.lib``, ``_ff.lib``
+``fuzhou_mmse_g1100``                                                                                             (``fuzhou_mmse_ss``, ``fuzhou_mmse_ff``)
+``fuzhou_mmse_eco1``,                 release 1.3, ECO on         ``views/fuzhou_mmse.lef``                       ``views/release_1_3/fuzhou_mmse_ss.lib``,
+``fuzhou_mmse_eco1_g1100``            release 1.2                                                                 ``_ff.lib`` (``fuzhou_mmse_ss``,
+                                                                                                                  ``fuzhou_mmse_ff``)
+``fuzhou_mmse_portrait``,             release 1.5 part A,         ``views/portrait/fuzhou_mmse_portrait.lef``     ``views/portrait/fuzhou_mmse_portrait_ss.lib``,
+``fuzhou_mmse_portrait_g1100``        portrait with spare cells                                                   ``_ff.lib`` (``fuzhou_mmse_portrait_ss``,
+                                                                                                                  ``fuzhou_mmse_portrait_ff``)
+``fuzhou_mmse_portrait_eco2``,        release 1.5 part B,         ``views/portrait_eco2/``                        ``views/portrait_eco2/``
+``fuzhou_mmse_portrait_eco2_g1100``   metal-only ECO on part A    ``fuzhou_mmse_portrait_eco2.lef``               ``fuzhou_mmse_portrait_eco2_ss.lib``, ``_ff.lib``
+                                                                                                                  (``fuzhou_mmse_portrait_eco2_ss``,
+                                                                                                                  ``fuzhou_mmse_portrait_eco2_ff``)
+``fuzhou_mmse_portrait_eco3``,        release 1.6, new layout     ``views/portrait_eco3/``                        ``views/portrait_eco3/``
+``fuzhou_mmse_portrait_eco3_g1100``   of the portrait             ``fuzhou_mmse_portrait_eco3.lef``               ``fuzhou_mmse_portrait_eco3_ss.lib``, ``_ff.lib``
+                                                                                                                  (``fuzhou_mmse_portrait_eco3_ss``,
+                                                                                                                  ``fuzhou_mmse_portrait_eco3_ff``)
+====================================  ==========================  ==============================================  ==========================================
 
 The views of release 1.4's portrait, without spare cells, are those of its
 commit (2502581); ``views/portrait/`` now holds those of part A, whose
@@ -638,6 +645,14 @@ gate-level plan are sections 17 and 18 of the block specification.
 11.1 Choosing the revision
 --------------------------
 
+Release 1.6 reads ID 0x464D0004. Its input links close at the first edge
+that samples ``rst_n`` low, so the H source and the vector source hold a
+word offered during a core reset until the configuration has returned, and
+an estimate that its source abandons is dropped 1,024 core cycles after its
+latest column, which releases a vector that waits for it (interface
+specification, sections 5 and 6.1). Its layout is new, with the outline,
+pins, supply straps and abstract of part B, so a top level that placed part
+B places it without change and reads the views of ``views/portrait_eco3/``.
 Part B reads ID 0x464D0003, and its STATUS.busy is also 1 while the H port
 holds an incomplete estimate (interface specification, section 7). Software
 for part B waits at most 50 us for busy to read 0 before a core reset or a

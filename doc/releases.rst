@@ -17,7 +17,9 @@ release 1.3 changes that layout by an ECO and is signed off at both grades
 again. Release 1.4 adds a derivative with the function of release 1.3 in a
 portrait outline, laid out afresh and signed off at both grades. Release 1.5
 gives that derivative spare cells (part A) and makes a change of the status
-register on it in metal alone (part B). No tag marks a release, and each is named by its commit. Releases 1.0
+register on it in metal alone (part B). Release 1.6 repairs the input and
+output links at a core reset and the vector link held by an abandoned
+estimate in a new layout of the portrait. No tag marks a release, and each is named by its commit. Releases 1.0
 and 1.1 stay buildable from their commits, and release 1.2 rebuilds from the
 frozen sources of release 1.3. Release 1.3 rebuilds from the files of
 release 1.5, which CI holds to it, and release 1.4 from its commit. CI holds
@@ -40,6 +42,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
 1.5      e19c220                            76406ae       22           18, 19
+1.6      the commit of run 24's record      053ebcd       24           23
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -210,7 +213,7 @@ grade.
 ----------
 
 Release 1.3 adds a status for the one known weakness of the 16-bit formats
-(section 9.1). An estimate in which saturation changed a stored value of the
+(section 10.1). An estimate in which saturation changed a stored value of the
 filter computation now counts in ``COUNT_FILTER_SAT`` (APB 0x02C) and sets
 the sticky ``ERRORS[6]``, and ``ID`` reads 0x464D0002, so that the modem's
 link adaptation can lower the rank when a layer is too weak. Cycle counts,
@@ -479,7 +482,86 @@ caught. The spare check passed on both databases (worst distance
 check found busy at 1 at each of 5,408 snapshot loads inside an estimate,
 and the floorplan, stage, scan, reset and view checks passed on both.
 
-8. RTL freeze and changes
+8. Release 1.6
+==============
+
+8.1 Change
+----------
+
+Release 1.6 makes the revision 0x464D0004 of the interface specification,
+which repairs two faults of the input links and one of the output link at a
+core reset:
+
+- ``h_ready`` and ``rx_ready`` stayed 1 in the cycle after the first edge
+  that samples ``rst_n`` low, and a column and a vector accepted at the next
+  edge were emptied by the reset with no output, error or count. Both ready
+  registers now also take the pin.
+- A vector that waits for an estimate that its source abandons after one to
+  three columns held the vector link until another column arrived. The H
+  port now drops such an estimate after 1,024 cycles with ``h_valid`` 0, and
+  the waiting vector is released with an all-zero word.
+- ``eq_data`` took a new word at the edge at which the core reset acts,
+  while ``eq_valid`` fell. The output register now holds at that edge. The
+  new random reset test found it (7 of 40 seeds), in part B as well.
+
+The sources are part B's with the patches of ``eco/eco3``, and the ID reads
+0x464D0004. The stage tables also gain the G write stage G1 (block
+specification, section 11.3). The abandonment adds ten flip-flops to the H
+port, which the spares cannot make in metal, so the layout is a new run of
+the portrait's stage scripts with its spare islands (block specification,
+section 19). Its views carry the name ``fuzhou_mmse_portrait_eco3``.
+
+8.2 Runs
+--------
+
+Run 23 laid the revision out and signed it off at both grades (run 23
+record). The first layout failed the view check, with the Liberty view's
+setup of ``h_valid`` 14 ps below the routed netlist's, until the skid
+buffer count was written without an adder. The first sign-off failed the
+design check, with 14 bench runs against at most 12, and the faults check,
+since a seed of the random reset test no longer met the output hold fault;
+the new tests were then joined to existing runs and the reset test given
+directed resets. Run 24, the release run from a fresh clone of commit
+053ebcd, rebuilt the three databases byte for byte, gave SIGNOFF PASS in
+both configurations of release 1.6, also under the release bars, and passed
+every own check (run 24 record). Release 1.6 is the commit that adds the
+record of run 24, and its figures are those of run 23.
+
+8.3 Figures
+-----------
+
+The figures of release 1.6 are given in the next table against part B, at
+1.1 GHz unless stated. They come from run 23, whose database run 24 rebuilt.
+
+====================================  ==================  ==================
+Figure                                Part B              Release 1.6
+====================================  ==================  ==================
+Setup, func, SS, 1.1 / 1.0 GHz        +47.9 / +138.9 ps   +35.1 / +126.1 ps
+Hold, SS / TT / FF, both modes        +7.9 / +10.6 /      +19.8 / +11.3 /
+                                      +4.6 ps             +3.6 ps
+Power at TT, 1.1 / 1.0 GHz            43.43 / 42.37 mW    43.39 / 42.33 mW
+Static drop VDD / VSS, 1.1 GHz        0.95 / 0.84%        0.88 / 0.84%
+Utilization                           56.30%              56.24%
+Placed cells                          54,075              53,858
+Spare cells                           737 unused          744 unused
+SLVT share                            18.4%               13.7%
+Stage slack at 909 ps, routed         29.4 to 257.8 ps,   27.5 to 233.8 ps,
+                                      17 stages           18 stages with G1
+Hold buffers                          510                 360
+Bench runs, mutants caught            12, 93.3%           12, 93.3%
+====================================  ==================  ==================
+
+8.4 Sign-off and own checks
+---------------------------
+
+Both configurations gave SIGNOFF PASS in run 23 with 30 checks (frozen,
+antenna, levels and record not applicable) and in run 24 with 31, record
+included, and again under the release bars. Each of the three planted
+faults was caught by the bench. The floorplan, routed stage, view, scan,
+reset, spare (worst distance 13.64 um) and busy hand-over checks passed.
+The placed stage check finds H1 below its window (section 10.6).
+
+9. RTL freeze and changes
 =========================
 
 RTL freeze is declared at commit 4f120df. A later RTL change needs a reason
@@ -492,30 +574,33 @@ Release  Commit   Change                                                      Re
 1.1      ecc9154  SRAM clock gates                                            power report of run 9
 1.1      a52385b  gates of the sequencer's per-block state                    power report of run 9
 1.2      none     no RTL change                                               the layout levers closed every stage at 0.909 ns
-1.3      d1f0101  status of clipped filter estimates, as a patch in ``eco/``  the known weakness of section 9.1
+1.3      d1f0101  status of clipped filter estimates, as a patch in ``eco/``  the known weakness of section 10.1
 1.5      28b4c30  busy through an incomplete estimate, ID 0x464D0003, as a    change request of the modem's software
                   patch in ``eco/eco2``
+1.6      8da744d  ready at the reset edge, output hold at reset,              lost transfers and a stalled vector link
+                  abandoned estimates, ID 0x464D0004, as a patch in           against the interface specification
+                  ``eco/eco3``
 =======  =======  ==========================================================  ================================================
 
-Releases 1.3 to 1.5 leave ``rtl/`` as release 1.2 froze it.
+Releases 1.3 to 1.6 leave ``rtl/`` as release 1.2 froze it.
 
-9. Open items and known weaknesses
-==================================
+10. Open items and known weaknesses
+===================================
 
 The pending list of sign-off (``signoff/pending``) is empty, and every
 configuration of releases 1.2 to 1.5 gave SIGNOFF PASS. The limits below
 stand, with their reasons in the run records.
 
-9.1 Weakness of the 16-bit filter format
-----------------------------------------
+10.1 Weakness of the 16-bit filter format
+-----------------------------------------
 
 With the 16-bit filter format, a layer 20 to 30 dB weaker than the others
 saturates its rows and raises the symbol error rate of the other layers
 (block specification, section 15). From release 1.3 on, software sees it
 through ``COUNT_FILTER_SAT`` and ``ERRORS[6]``.
 
-9.2 Limits of the layout of release 1.2
----------------------------------------
+10.2 Limits of the layout of release 1.2
+----------------------------------------
 
 The following limits were found on the layout of release 1.2:
 
@@ -539,8 +624,8 @@ The following limits were found on the layout of release 1.2:
   which at 1.1 GHz is 45.5 us against the specified 50 us. It is tighter
   than the specification, and the design's 18,630 cycles meet both.
 
-9.3 Limits of the release 1.3 ECO
----------------------------------
+10.3 Limits of the release 1.3 ECO
+----------------------------------
 
 The ECO adds these limits:
 
@@ -555,8 +640,8 @@ The ECO adds these limits:
 - The F4 stall is inferred from the G buffer's read pattern, not observed in
   the bench (record of run 14, section 5).
 
-9.4 Limits of the portrait derivative
--------------------------------------
+10.4 Limits of the portrait derivative
+--------------------------------------
 
 The derivative adds these limits:
 
@@ -581,8 +666,8 @@ The derivative adds these limits:
   its own. The mutants check passed with the two survivors of earlier
   releases.
 
-9.5 Limits of release 1.5
--------------------------
+10.5 Limits of release 1.5
+--------------------------
 
 Release 1.5 adds these limits:
 
@@ -613,39 +698,69 @@ Release 1.5 adds these limits:
 - Part B's plan names nets made by repair (``net4868`` to ``net4871``), which
   only the frozen check of part A keeps stable.
 
-10. Build and test commands
+10.6 Limits of release 1.6
+--------------------------
+
+Release 1.6 adds these limits:
+
+- Hold at FF is 3.6 ps, against 4.6 ps in part B, and setup at SS at
+  1.1 GHz is 35.1 ps, against 47.9 ps.
+- The placed stage check finds H1 below its window (480.4 ps against 509 to
+  709 ps). The routed stages are judged by slack, and all 18 pass.
+- An estimate whose source goes idle while ``enable`` is 0 is abandoned as
+  well, since the count does not depend on ``enable``. The interface
+  specification allows it, and no test offers the case with the skid buffer
+  full.
+- A limit of 1,023 or a one-cycle slip of the abandonment shows only in the
+  tests with exact gaps, not in the release timing of the waiting vector.
+- The view check failed on the first layout, with an adder on the path from
+  ``h_valid`` to ``h_ready``, because the Liberty view gave ``h_valid`` a
+  setup 14 ps below the routed netlist's. The cause inside the timing model
+  writer was not traced; the skid buffer count is written without an adder
+  instead (run 23 record).
+- The ECOs of releases 1.3 and 1.5 (``flow/eco1_*.tcl``,
+  ``flow/portrait_eco2/``, ``flow/portrait_eco2.mk``) keep their rules and
+  files but leave the release build and CI. Their release build is ``make
+  signoff`` at commit 226c778, whose build equals run 22's.
+- The release run (run 24) signed off the revision's two configurations
+  only. The base and part A, whose sources, flow and databases are
+  unchanged, were rebuilt and their own checks run, and their sign-off is
+  that of run 22.
+
+11. Build and test commands
 ===========================
 
 The test command, which continuous integration runs, is ``make ci``. It
-makes the patched copy of release 1.3's sources and then runs five lanes
-side by side, each a chain of steps that stops at its first failure:
+makes the patched copies of release 1.3's and release 1.6's sources and
+then runs six lanes side by side, each a chain of steps that stops at its
+first failure:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks,
   and the bench again at 0.909 ns;
-- the patched bench of release 1.3 at both grades and the four-state reset
-  simulation of the RTL;
-- the patched bench of release 1.5's ECO at both grades and the busy
-  hand-over check in its probing wrapper;
+- the bench of release 1.3 against part A's configurations at both grades,
+  and the four-state reset simulation of the RTL;
+- the bench of release 1.6 at both grades and the busy hand-over check in
+  its probing wrapper;
 - the base flow through placement repair, the frozen check of release 1.3's
   files and placed database, the floorplan check, the early sign-off, the
   scan shift and the equivalence proof of the placed netlist;
 - the portrait flow through placement repair with its spare stage, the
   frozen check of part A's files and placed database, the spare check, the
-  floorplan check and the early sign-off of both portrait configurations.
+  floorplan check and the early sign-off of both portrait configurations;
+- the flow of release 1.6 through placement repair and the early sign-off
+  of its two configurations.
 
-On a fresh clone of commit 76406ae on the idle machine, ``.ci/run`` passed
-its 16 steps in 8 min 11 s, package installation included, of which ``make
-ci`` reported 487 s (run 22 record).
+On a fresh clone of commit 37a46ed on the idle machine, ``.ci/run`` passed
+its 17 steps in 390 s, of which ``make ci`` reported 387 s (run 24
+record).
 
-``make signoff`` rebuilds the design from a clean checkout to GDS, lays the
-ECO of release 1.3 into its routed database, lays out the portrait with its
-spare islands (part A) and makes the metal-only ECO on it (part B), runs the
-complete sign-off in all eight configurations, four at a time, and runs the
-project's own checks on the four databases (``make eco1_checks
-eco1_reports`` for the ECO of release 1.3, ``make portrait_checks
-portrait_reports portrait_check_spares_routed portrait_frozen
-portrait_frozen_routed`` for part A, ``make eco2_checks eco2_reports
-eco2_stage_report`` for part B). The layout is built for the 1.1 GHz grade
+``make signoff`` rebuilds the design from a clean checkout to GDS, lays out
+the portrait with its spare islands (part A) and the revision of release 1.6,
+runs the complete sign-off in all six configurations, four at a time, and
+runs the project's own checks on the three databases (``make
+portrait_checks portrait_reports portrait_check_spares_routed
+portrait_frozen portrait_frozen_routed`` for part A, ``make eco3_checks
+eco3_reports eco3_busy`` for release 1.6). The layout is built for the 1.1 GHz grade
 (``CORE_PERIOD`` = 909 ps).
 
 The other targets are ``make synth``, ``make place_repair``, ``make route``,
@@ -670,4 +785,8 @@ portrait_vt_trace`` and ``make portrait_picture_spares``, and part B ``make
 eco2_src``, ``make eco2_synth``, ``make eco2_route``, ``make eco2``, ``make
 eco2_gds``, ``make eco2_views``, ``make eco2_masks``, ``make
 eco2_check_spares``, ``make eco2_busy``, ``make eco2_function`` and ``make
-eco2_picture``.
+eco2_picture``, which the release build no longer runs. Release 1.6 has
+``make eco3_src``, ``make eco3_synth``, ``make eco3_place``, ``make eco3``,
+``make eco3_gds``, ``make eco3_views``, ``make eco3_stage_report``, ``make
+eco3_check_stages``, ``make eco3_check_spares``, ``make eco3_early``,
+``make eco3_function``, ``make eco3_busy`` and ``make eco3_picture``.

@@ -53,6 +53,8 @@ Run  Change                          Stage      WNS     TNS      Hold  Overflow 
 20   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 21   release 1.5, views remade       sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
 22   release 1.5, fresh clone        sign-off   +47.9   0        +4.6  0         0    7,900  56.30%  54,075
+23   link repairs, 0x464D0004        sign-off   +35.1   0        +3.6  0         0    7,875  56.24%  53,858
+24   release 1.6, fresh clone        sign-off   +35.1   0        +3.6  0         0    7,875  56.24%  53,858
 ===  ==============================  =========  ======  =======  ====  ========  ===  =====  ======  ======
 
 Each run has a record of its own in this folder, titled by its number.
@@ -95,6 +97,14 @@ had not ended (run 21 record). Run 22, from a fresh clone of commit
 76406ae on an otherwise idle machine, passed all eight configurations and
 every own check in one ``make signoff``, rebuilt the four databases byte
 for byte, and passed the release bars in the four portrait configurations.
+Run 23 is release 1.6, the revision 0x464D0004 laid out afresh in the
+portrait with its spare islands and signed off at both grades (its WNS is
+that of the 1.1 GHz grade, +126.1 ps at 1.0 GHz). Its first layout failed
+the view check on ``h_valid`` until the skid buffer count lost its adder,
+and its first sign-off failed the design check (14 bench runs) and the
+faults check. Run 24, from a fresh clone of commit 053ebcd, rebuilt run
+23's database byte for byte and signed off both configurations, also under
+the release bars.
 Run 9 rebuilt the release design and ran the power check of sign-off alone,
 to find where the power goes; its timing figures are those of the same
 layout in run 8. Run 10 gates the SRAM clocks and the sequencer's per-block

@@ -9,48 +9,52 @@ equalizes the block's received vectors with QPSK to 256-QAM hard decisions.
 The macro holds about 52,000 placed cells and ten 256x128 SRAMs, and is
 configured over APB. A derivative with the same function and ports comes in
 a portrait outline (163.62 x 245.43 um) for a modem floorplan whose data
-flow from south to north, with spare cells, and in a revision of that
-layout changed in metal alone.
+flow from south to north, with spare cells, in a revision of that layout
+changed in metal alone, and in release 1.6, a new layout of the portrait
+whose links hold no transfer at a core reset and drop an abandoned estimate
+(revision 0x464D0004).
 
-![layout](doc/layout_eco2.png)
+![layout](doc/layout_eco3.png)
 
-The picture shows the portrait of release 1.5 with its 62 spare islands
-(red) and the seven spares that its metal-only ECO uses (blue).
+The picture shows the portrait of release 1.6 with its 62 spare islands
+(red), none of them used.
 
 ## Targets and results
 
 Each column is one database, signed off at both grades (1.0 GHz / 1.1 GHz
 where the two differ). The figures come from runs 13 and 15 (releases 1.2
 and 1.3) and from runs 18 and 19 (release 1.5), whose databases run 22, a fresh
-clone of commit 76406ae, rebuilt byte for byte. Hold at SS and TT and
-the stage slack are from the records of runs 14, 18 and 19, and latency and
+clone of commit 76406ae, rebuilt byte for byte, and from run 23 (release
+1.6), whose database run 24, a fresh clone of commit 053ebcd, rebuilt byte
+for byte. Hold at SS and TT and
+the stage slack are from the records of runs 14, 18, 19 and 23, and latency and
 throughput from `runs/signoff.csv`. Power, drop and
 SRAM paths are estimates. The portrait's aspect is height over width, as
 its limits state it.
 
-| Target | Limit | `fuzhou_mmse`, `_g1100`: release 1.2 layout | `fuzhou_mmse_eco1`, `_g1100`: release 1.3 ECO | `fuzhou_mmse_portrait`, `_g1100`: release 1.5 part A, spares | `fuzhou_mmse_portrait_eco2`, `_g1100`: release 1.5 part B, metal ECO |
-|---|---|---|---|---|---|
-| Setup, functional, SS 0.63 V 100 C | >= 0 at 1.0 or 0.909 ns, 30 ps uncertainty | +142.1 / +51.1 ps | +143.8 / +52.8 ps | +138.9 / +47.9 ps | +138.9 / +47.9 ps |
-| Setup, scan shift, SS | >= 0 at 100 MHz | +824.5 / +733.5 ps | +821.8 / +730.8 ps | +819.7 / +728.7 ps | +819.7 / +728.7 ps |
-| Hold, SS / TT / FF, both modes | >= 0, 10 ps uncertainty | +19.2 / +10.5 / +2.5 ps | +18.7 / +9.2 / +2.4 ps | +9.2 / +10.1 / +4.6 ps | +7.9 / +10.6 / +4.6 ps |
-| Utilization of the routed core | 56% | 56.34% | 56.50% | 56.30% | 56.30% |
-| SLVT share of cells | at most 35% | 27.1% | 27.1% | 18.4% | 18.4% |
-| Static drop, VDD / VSS | at most 3% per rail | 0.88 / 0.89%, 0.96 / 0.90% | 0.88 / 0.90%, 0.96 / 0.90% | 0.87 / 0.84%, 0.95 / 0.84% | 0.87 / 0.84%, 0.95 / 0.84% |
-| Workload power at TT | at most 50 mW | 42.53 / 43.60 mW | 42.60 / 43.68 mW | 42.37 / 43.43 mW | 42.37 / 43.43 mW |
-| Die area | at most 40,450 um2 | 39,893 um2 | 39,893 um2 | 40,157 um2 | 40,157 um2 |
-| Aspect | 1.485 to 1.515 | 1.500 (244.62 x 163.08 um) | 1.500 | 1.500 (163.62 x 245.43 um) | 1.500 |
-| Placed cells | about 50,000 | 52,012 | 52,587 | 54,075, 744 of them spares | 54,075, 7 spares used |
-| Stage slack at 0.909 ns, routed | all > 0, spread at most 250 ps | 55.9 to 144.2 ps | 46.3 to 144.2 ps | 29.4 to 257.8 ps (spread 228.5) | 29.4 to 257.8 ps (spread 228.5) |
-| Scan chains | 16 | 16, shift passed | 16 (7,439 flip-flops), shift passed | 16 (7,439 flip-flops), shift passed | 16 (7,439 flip-flops), shift passed |
-| Cells changed, nets routed again | ECO goals | n/a | 711 added, 136 removed, 229 resized, 268 moved; 2,488 nets | n/a | 0 added, removed, moved, resized; 18 nets, the plan's |
-| Filter / apply latency | at most 160 / 24 cycles | 131 / 13 | 131 / 13 | 131 / 13 | 131 / 13 |
-| Slot of 273 blocks / vector interval | at most 50,000 / 8 cycles | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 |
-| Sign-off | SIGNOFF PASS | PASS at both grades (run 22) | PASS at both grades (run 22) | PASS at both grades, also under the release bars (run 22) | PASS at both grades, also under the release bars (run 22) |
+| Target | Limit | `fuzhou_mmse`, `_g1100`: release 1.2 layout | `fuzhou_mmse_eco1`, `_g1100`: release 1.3 ECO | `fuzhou_mmse_portrait`, `_g1100`: release 1.5 part A, spares | `fuzhou_mmse_portrait_eco2`, `_g1100`: release 1.5 part B, metal ECO | `fuzhou_mmse_portrait_eco3`, `_g1100`: release 1.6, link repairs |
+|---|---|---|---|---|---|---|
+| Setup, functional, SS 0.63 V 100 C | >= 0 at 1.0 or 0.909 ns, 30 ps uncertainty | +142.1 / +51.1 ps | +143.8 / +52.8 ps | +138.9 / +47.9 ps | +138.9 / +47.9 ps | +126.1 / +35.1 ps |
+| Setup, scan shift, SS | >= 0 at 100 MHz | +824.5 / +733.5 ps | +821.8 / +730.8 ps | +819.7 / +728.7 ps | +819.7 / +728.7 ps | +834.8 / +743.8 ps |
+| Hold, SS / TT / FF, both modes | >= 0, 10 ps uncertainty | +19.2 / +10.5 / +2.5 ps | +18.7 / +9.2 / +2.4 ps | +9.2 / +10.1 / +4.6 ps | +7.9 / +10.6 / +4.6 ps | +19.8 / +11.3 / +3.6 ps |
+| Utilization of the routed core | 56% | 56.34% | 56.50% | 56.30% | 56.30% | 56.24% |
+| SLVT share of cells | at most 35% | 27.1% | 27.1% | 18.4% | 18.4% | 13.7% |
+| Static drop, VDD / VSS | at most 3% per rail | 0.88 / 0.89%, 0.96 / 0.90% | 0.88 / 0.90%, 0.96 / 0.90% | 0.87 / 0.84%, 0.95 / 0.84% | 0.87 / 0.84%, 0.95 / 0.84% | 0.85 / 0.83%, 0.88 / 0.84% |
+| Workload power at TT | at most 50 mW | 42.53 / 43.60 mW | 42.60 / 43.68 mW | 42.37 / 43.43 mW | 42.37 / 43.43 mW | 42.33 / 43.39 mW |
+| Die area | at most 40,450 um2 | 39,893 um2 | 39,893 um2 | 40,157 um2 | 40,157 um2 | 40,157 um2 |
+| Aspect | 1.485 to 1.515 | 1.500 (244.62 x 163.08 um) | 1.500 | 1.500 (163.62 x 245.43 um) | 1.500 | 1.500 |
+| Placed cells | about 50,000 | 52,012 | 52,587 | 54,075, 744 of them spares | 54,075, 7 spares used | 53,858, 744 of them spares |
+| Stage slack at 0.909 ns, routed | all > 0, spread at most 250 ps | 55.9 to 144.2 ps | 46.3 to 144.2 ps | 29.4 to 257.8 ps (spread 228.5) | 29.4 to 257.8 ps (spread 228.5) | 27.5 to 233.8 ps over 18 stages with G1 (spread 206.3) |
+| Scan chains | 16 | 16, shift passed | 16 (7,439 flip-flops), shift passed | 16 (7,439 flip-flops), shift passed | 16 (7,439 flip-flops), shift passed | 16 (7,449 flip-flops), shift passed |
+| Cells changed, nets routed again | ECO goals | n/a | 711 added, 136 removed, 229 resized, 268 moved; 2,488 nets | n/a | 0 added, removed, moved, resized; 18 nets, the plan's | n/a, new layout |
+| Filter / apply latency | at most 160 / 24 cycles | 131 / 13 | 131 / 13 | 131 / 13 | 131 / 13 | 131 / 13 |
+| Slot of 273 blocks / vector interval | at most 50,000 / 8 cycles | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 | 18,630 / 8 |
+| Sign-off | SIGNOFF PASS | PASS at both grades (run 22) | PASS at both grades (run 22) | PASS at both grades, also under the release bars (run 22) | PASS at both grades, also under the release bars (run 22) | PASS at both grades, also under the release bars (run 24) |
 
 ## Open items
 
 `signoff/pending` is empty. These limits stand, and Fuzhou-MMSE releases
-(section 9) gives each in full:
+(section 10) gives each in full:
 
 - A layer 20 to 30 dB weaker than the others saturates the 16-bit filter
   format (block specification, section 15), shown by `COUNT_FILTER_SAT`.
@@ -74,6 +78,20 @@ its limits state it.
 - The busy hand-over assertion samples the snapshot's loads only and runs in
   an own wrapper; the bench leaves three corner cases unreached (run 19
   record).
+- Release 1.6 has 3.6 ps of hold at FF and 35.1 ps of setup at 1.1 GHz,
+  against 4.6 and 47.9 ps in part B, and its placed stage check finds H1
+  below its window; every routed stage passes.
+- An estimate whose source goes idle while `enable` is 0 is abandoned as
+  well, and no test offers that case with the H port's skid buffer full.
+- The Liberty view gave `h_valid` a setup 14 ps below the routed netlist's
+  while an adder sat on its path; the cause in the timing model writer was
+  not traced, and the skid buffer count is written without an adder.
+- The ECOs of releases 1.3 and 1.5 keep their rules, scripts and patches,
+  but the release build and CI no longer run them. Their release build is
+  `make signoff` at commit 226c778.
+- Run 24 signed off release 1.6's two configurations. The base and part A
+  were rebuilt byte for byte with their own checks, and their sign-off is
+  that of run 22.
 
 ## Releases
 
@@ -104,25 +122,36 @@ alone, with seven spares and no cell changed (part B, run 19). Release
 1.5 is commit e19c220, which adds the record of run 22, a fresh clone of commit
 76406ae, which gave SIGNOFF PASS in all eight configurations, passed every
 own check, rebuilt the four databases byte for byte and passed the release
-bars in the four portrait configurations. CI holds release 1.3's files and
-part A's files and placed database to their signed-off builds.
+bars in the four portrait configurations.
+
+Release 1.6 makes revision 0x464D0004: both input links close at the first
+edge that samples `rst_n` low, the output register holds at the edge where
+a core reset acts, and the H port drops an estimate that no column has
+followed for 1,024 cycles, which releases a vector waiting for it. The
+change adds flip-flops, so the portrait is laid out afresh with its spare
+islands (run 23), and the stage tables gain the G write stage G1. Release
+1.6 is the commit that adds the record of run 24, a fresh clone of commit
+053ebcd, which gave SIGNOFF PASS in both of its configurations, also under
+the release bars. CI holds release 1.3's files and part A's files and
+placed database to their signed-off builds.
 
 ## Build and test
 
 The test command, which continuous integration runs, is `make ci`. It runs
-five lanes side by side: the sign-off command's lock, design, bench,
-coverage and mutant checks (the bench also at 0.909 ns); the patched bench
-of release 1.3 and the reset simulation; the patched bench of release 1.5's
-ECO and its busy hand-over check; the base flow through placement repair
-with the frozen check of release 1.3, the equivalence, early sign-off,
-floorplan and scan checks; and the portrait flow with its spare stage
-through placement repair, with the frozen check of part A, the spare check,
-the floorplan check and early sign-off. It passed 16 steps in 8 min 11 s
-on an idle machine (run 22 record).
-`make signoff` rebuilds the four
-databases from a clean checkout to GDS and runs the complete sign-off in all
-eight configurations and the own checks. Fuzhou-MMSE releases (section 10)
-lists the other targets.
+six lanes side by side: the sign-off command's lock, design, bench,
+coverage and mutant checks (the bench also at 0.909 ns); the bench of
+release 1.3 against part A's configurations and the reset simulation; the
+bench of release 1.6 and its busy hand-over check; the base flow through
+placement repair with the frozen check of release 1.3, the equivalence,
+early sign-off, floorplan and scan checks; the portrait flow with its spare
+stage through placement repair, with the frozen check of part A, the spare
+check, the floorplan check and early sign-off; and release 1.6's flow
+through placement repair with its early sign-off. It passed 17 steps in
+390 s on an idle machine (run 24 record).
+`make signoff` rebuilds the base, part A and release 1.6 from a clean
+checkout to GDS and runs the complete sign-off in their six configurations
+and the own checks. Fuzhou-MMSE releases (section 11) lists the other
+targets.
 
 ## Tools
 
@@ -137,7 +166,7 @@ picture, and the ASAP7 platform of OpenROAD-flow-scripts is read from
 ## Documents
 
 | Document | Content |
-|---|---|
+|---|---|---|
 | [Block specification](doc/specification.rst) | formats, arithmetic, schedule, stages, floorplan, accuracy |
 | [Interface specification](doc/interface.rst) | ports, registers, binding, error cases and resets |
 | [Releases](doc/releases.rst) | each release's runs, figures and checks, and the open items in full |
@@ -149,7 +178,8 @@ picture, and the ASAP7 platform of OpenROAD-flow-scripts is read from
 | [Register stages of the portrait](doc/stages_portrait.rst) | register stage table that the portrait's stage check reads |
 | [Stage slack of the portrait](doc/stage_slack_portrait.rst) | stage slack report of part A (generated by `make portrait_stage_report`) |
 | [Stage slack of the portrait ECO](doc/stage_slack_portrait_eco2.rst) | stage slack report of part B (generated by `make eco2_stage_report`) |
-| [`eco/`](eco/) | the changes of release 1.3 and, in `eco/eco2/`, of release 1.5's ECO, as patches against the frozen sources |
-| [`views/`](views/) | hand-off LEF and Liberty at SS and FF, with the timing models of release 1.3 in `views/release_1_3/`, part A's in `views/portrait/` and part B's in `views/portrait_eco2/` |
+| [Stage slack of release 1.6](doc/stage_slack_portrait_eco3.rst) | stage slack report of release 1.6 (generated by `make eco3_stage_report`) |
+| [`eco/`](eco/) | the changes of release 1.3 and, in `eco/eco2/` and `eco/eco3/`, of releases 1.5 and 1.6, as patches against the frozen sources |
+| [`views/`](views/) | hand-off LEF and Liberty at SS and FF, with the timing models of release 1.3 in `views/release_1_3/`, part A's in `views/portrait/`, part B's in `views/portrait_eco2/` and release 1.6's in `views/portrait_eco3/` |
 | [`runs/`](runs/) | table of runs and a record of each run that decided something |
 | [`signoff/pending`](signoff/pending) | sign-off items that are not met yet, with their figures |
