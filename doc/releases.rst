@@ -42,7 +42,7 @@ Release  Release commit                     Built commit  Release run  Layout ru
 1.3      9682a79                            87f2a07       15           14
 1.4      2502581                            e41b66a       17           16
 1.5      e19c220                            76406ae       22           18, 19
-1.6      the commit of run 24's record      053ebcd       24           23
+1.6      e9bad67                            053ebcd       24           23
 =======  =================================  ============  ===========  ==========
 
 2. Release 1.0
@@ -524,7 +524,7 @@ the new tests were then joined to existing runs and the reset test given
 directed resets. Run 24, the release run from a fresh clone of commit
 053ebcd, rebuilt the three databases byte for byte, gave SIGNOFF PASS in
 both configurations of release 1.6, also under the release bars, and passed
-every own check (run 24 record). Release 1.6 is the commit that adds the
+every own check (run 24 record). Release 1.6 is commit e9bad67, which adds the
 record of run 24, and its figures are those of run 23.
 
 8.3 Figures

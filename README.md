@@ -130,7 +130,7 @@ a core reset acts, and the H port drops an estimate that no column has
 followed for 1,024 cycles, which releases a vector waiting for it. The
 change adds flip-flops, so the portrait is laid out afresh with its spare
 islands (run 23), and the stage tables gain the G write stage G1. Release
-1.6 is the commit that adds the record of run 24, a fresh clone of commit
+1.6 is commit e9bad67, which adds the record of run 24, a fresh clone of commit
 053ebcd, which gave SIGNOFF PASS in both of its configurations, also under
 the release bars. CI holds release 1.3's files and part A's files and
 placed database to their signed-off builds.
